@@ -7,24 +7,26 @@ OPENROAD ?= openroad
 CHECK_DB ?= $(firstword $(wildcard $(FLOW_DIR)/final.odb $(FLOW_DIR)/route.odb $(FLOW_DIR)/cts.odb) $(FLOW_DIR)/place.odb)
 CHECK_NETLIST = $(CHECKS_DIR)/$(notdir $(basename $(CHECK_DB))).v
 CHECK_MODELS = $(CHECKS_DIR)/cells.v tb/models/fakeram7_128x64.sv tb/models/fakeregfile_64x64.sv
+# the chains as stitched before the tree, or as ordered again after it
+CHECK_CHAINS = $(if $(filter stitch place global_place,$(notdir $(basename $(CHECK_DB)))),$(FLOW_DIR)/scan_chains.txt,$(FLOW_DIR)/scan_chains_cts.txt)
 
 .PHONY: scan-flush reset-xsim vt-mix own-checks checks-tests
 
 own-checks: scan-flush reset-xsim vt-mix
 
 # simulation models of the kit cells, from the typical Liberty of both flavours in use
-$(CHECKS_DIR)/cells.v: scripts/cell_models.py $(KIT_DIR)/macros.txt
+$(CHECKS_DIR)/cells.v: $(call src,scripts/cell_models.py) $(KIT_DIR)/macros.txt
 	@mkdir -p $(CHECKS_DIR)
 	python3 scripts/cell_models.py $@ $(KIT_DIR)/lib/asap7sc7p5t_*_LVT_TT.lib $(KIT_DIR)/lib/asap7sc7p5t_*_SLVT_TT.lib
 
-$(CHECK_NETLIST): $(CHECK_DB) scripts/write_netlist.tcl
+$(CHECK_NETLIST): $(call src,scripts/write_netlist.tcl) $(CHECK_DB)
 	@mkdir -p $(CHECKS_DIR)
 	CHECK_DB=$(CHECK_DB) CHECK_NETLIST=$@ $(OPENROAD) -no_init -exit scripts/write_netlist.tcl >$(CHECKS_DIR)/write_netlist.log 2>&1 \
 		|| { tail -20 $(CHECKS_DIR)/write_netlist.log; exit 1; }
 	@grep "^write_netlist:" $(CHECKS_DIR)/write_netlist.log
 
 scan-flush: $(CHECK_NETLIST) $(CHECK_MODELS)
-	set -o pipefail; python3 scripts/scan_flush.py $(CHECKS_DIR)/scan_flush $(CHECK_NETLIST) $(FLOW_DIR)/scan_chains.txt $(CHECK_MODELS) \
+	set -o pipefail; python3 scripts/scan_flush.py $(CHECKS_DIR)/scan_flush $(CHECK_NETLIST) $(CHECK_CHAINS) $(CHECK_MODELS) \
 		| tee $(CHECKS_DIR)/scan_flush.txt
 
 reset-xsim: $(FLOW_DIR)/synth.v $(CHECK_NETLIST) $(CHECK_MODELS)
@@ -39,7 +41,7 @@ vt-mix: $(CHECK_NETLIST)
 # each check must fail on its bad input, with its own verdict rather than a crash
 checks-tests: $(FLOW_DIR)/synth.v $(CHECK_NETLIST) $(CHECK_MODELS)
 	sh tests/cases/checks_broken_chain.sh $(CHECK_NETLIST) $(CHECKS_DIR)/broken_chain.v
-	! python3 scripts/scan_flush.py $(CHECKS_DIR)/scan_flush_bad $(CHECKS_DIR)/broken_chain.v $(FLOW_DIR)/scan_chains.txt $(CHECK_MODELS) \
+	! python3 scripts/scan_flush.py $(CHECKS_DIR)/scan_flush_bad $(CHECKS_DIR)/broken_chain.v $(CHECK_CHAINS) $(CHECK_MODELS) \
 		>$(CHECKS_DIR)/scan_flush_bad.txt
 	grep "^scan_flush: FAIL .* chains do not shift" $(CHECKS_DIR)/scan_flush_bad.txt
 	sh tests/cases/checks_reset_cut.sh $(FLOW_DIR)/synth.v $(CHECKS_DIR)/reset_cut.v

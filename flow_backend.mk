@@ -1,35 +1,35 @@
 # Detailed routing repeats exactly only at a fixed thread count, so the back end pins its own.
-BACKEND_THREADS ?= 6
+BACKEND_THREADS ?= 14
 BACKEND_ENV = FLOW_THREADS=$(BACKEND_THREADS) PYTHON_EXE=$(PYTHON_EXE)
-BACKEND_COMMON = $(FLOW_COMMON) $(CONSTRAINTS) flow/clock_report.tcl
+BACKEND_COMMON = $(FLOW_COMMON) $(CONSTRAINTS) $(call src,flow/clock_report.tcl)
 
 .PHONY: cts route finish eco views
 
 cts: $(FLOW_DIR)/cts.odb
 
-$(FLOW_DIR)/cts.odb: flow/cts.tcl $(BACKEND_COMMON) $(FLOW_DIR)/place.odb
+$(FLOW_DIR)/cts.odb: $(call src,flow/cts.tcl flow/restitch.tcl flow/scan_common.tcl) $(BACKEND_COMMON) $(FLOW_DIR)/place.odb
 	$(call stage,cts,$(OPENROAD) -no_init -exit flow/cts.tcl,$(BACKEND_ENV))
 
 route: $(FLOW_DIR)/route.odb
 
-$(FLOW_DIR)/route.odb: flow/route.tcl $(BACKEND_COMMON) $(FLOW_DIR)/cts.odb
+$(FLOW_DIR)/route.odb: $(call src,flow/route.tcl) $(BACKEND_COMMON) $(FLOW_DIR)/cts.odb
 	$(call stage,route,$(OPENROAD) -no_init -exit flow/route.tcl,$(BACKEND_ENV))
 
 # the finishing stage writes final.odb, final.def, final.v, final.gds and the picture
 finish: $(FLOW_DIR)/final.gds
 
-$(FLOW_DIR)/final.gds: flow/finish.tcl flow/stream.py scripts/layout_image.py $(BACKEND_COMMON) $(FLOW_DIR)/route.odb
+$(FLOW_DIR)/final.gds: $(call src,flow/finish.tcl flow/stream.py scripts/layout_image.py) $(BACKEND_COMMON) $(FLOW_DIR)/route.odb
 	$(call stage,finish,$(OPENROAD) -no_init -exit flow/finish.tcl,$(BACKEND_ENV))
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.gds ;
 
 # The ECO rewrites final.odb and final.gds in place; the finished database is kept beside them.
-eco: $(FLOW_DIR)/final.gds flow/eco.tcl
+eco: $(call src,flow/eco.tcl) $(FLOW_DIR)/final.gds
 	cp $(FLOW_DIR)/final.odb $(FLOW_DIR)/final_before_eco.odb
 	$(call stage,eco,$(OPENROAD) -no_init -exit flow/eco.tcl,$(BACKEND_ENV))
 
 # hand-off views, each corner's Liberty in a session of its own
-views: $(FLOW_DIR)/final.gds flow/views.tcl
+views: $(call src,flow/views.tcl) $(FLOW_DIR)/final.gds
 	$(call stage,views,$(OPENROAD) -no_init -exit flow/views.tcl,$(BACKEND_ENV) VIEW_CORNER=)
 	$(call stage,views_ss,$(OPENROAD) -no_init -exit flow/views.tcl,$(BACKEND_ENV) VIEW_CORNER=ss)
 	$(call stage,views_tt,$(OPENROAD) -no_init -exit flow/views.tcl,$(BACKEND_ENV) VIEW_CORNER=tt)

@@ -278,7 +278,7 @@ Clock gates are ``ICGx1`` cells behind the ``clock_gate`` wrapper, with their te
 Scan
 ~~~~
 
-There are 16 scan chains. Chains 0 to 14 hold the ``clk`` domain and chain 15 the ``ring_clk`` domain, so no chain crosses clocks and no lockup latch is needed. The core domain has about 12,500 flip-flops (an estimate: 2,400 in each controller, 1,100 in the processor, 2,000 in the channels, queues and completion, 800 in the registers), so a core chain holds about 830. The ring domain has about 150. Chains are ordered after placement. In ``shift`` mode both clocks run at 10 ns, every clock gate is open, and every port has 2.5 ns each way.
+There are 16 scan chains. Chains 0 to 14 hold the ``clk`` domain and chain 15 the ``ring_clk`` domain, so no chain crosses clocks and no lockup latch is needed. The core domain has about 12,500 flip-flops (an estimate: 2,400 in each controller, 1,100 in the processor, 2,000 in the channels, queues and completion, 800 in the registers), so a core chain holds about 830. The ring domain has about 150. Chains are stitched after global placement in bands of equal count from south to north, out along the upper half of a band and back along the lower half. Once the clock tree is built each chain keeps its flip-flops and is ordered again from the tree: the flip-flops of one leaf clock net stay together, the groups keep their place along the band, and within a few neighbouring groups the later clock launches first, so that few shift steps go from an early to a late clock branch. The first and last flip-flop of each chain, which face the scan ports, are taken near the clock's mean arrival. In ``shift`` mode both clocks run at 10 ns, every clock gate is open, and every port has 2.5 ns each way.
 
 Floorplan
 ---------

@@ -114,10 +114,52 @@ set ::clock_tree_built 1
 read_sdc constraints/murex_dma.flow.sdc
 estimate_parasitics -placement
 
+# scan order against the built tree
+source flow/restitch.tcl
+restitch::run $out/scan_chains.txt $out/scan_chains_cts.txt $ring_chain
+estimate_parasitics -placement
+
+# clock pin slew
+# Sign-off bounds the slew at every clock pin at 60 ps at TT. A tree driver whose sinks see more than
+# 52 ps at SS here, before routing, is taken one size up.
+proc clock_drivers_over {limit} {
+    set drivers {}
+    foreach pin [get_pins -hierarchical -filter "is_clock == 1"] {
+        if {[get_property $pin slew_max] <= $limit} continue
+        foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            dict set drivers [sta::sta_to_db_inst [get_cells -of_objects $driver]] 1
+        }
+    }
+    return [dict keys $drivers]
+}
+set next_size {
+    BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+    BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L
+    ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L
+}
+set upsized 0
+foreach inst [clock_drivers_over 52] {
+    set name [[$inst getMaster] getName]
+    if {![dict exists $next_size $name]} {
+        puts "cts: clock driver [$inst getName] ($name) has no larger size here"
+        continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster [dict get $next_size $name]]
+    incr upsized
+}
+puts "cts: $upsized clock drivers taken one size up for the clock pin slew"
+detailed_placement
+estimate_parasitics -placement
+
 # timing repair, setup at the slow corner and hold at both
-repair_design
+# The slew margin keeps the scan enable tree under the fast corner's limit once routed.
+repair_design -slew_margin 15
 repair_timing -setup -skip_last_gasp -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+# Hold repair takes the kit's delay cells, which the flow's bar on the thin xp sizes would leave out:
+# at FF and a light load HB4xp67 gives 28.6 ps against 11.0 for BUFx2, for 1.4 times its area.
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -verbose
+set_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # legal placement
 detailed_placement

@@ -9,6 +9,11 @@ read_sdc constraints/murex_dma.flow.sdc
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 estimate_parasitics -placement
 
+# port buffers
+# Each input port but the clocks drives one buffer beside its pin, so that the port's load and the
+# wire behind it are the block's own, whatever logic the port feeds.
+buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_L
+
 # electrical repair
 repair_design
 

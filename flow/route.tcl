@@ -24,11 +24,16 @@ report_tns -max >> $reports/route_grt_wns.rpt
 report_worst_slack -min >> $reports/route_grt_wns.rpt
 
 # repair on global-route parasitics
-repair_design
+# The slew margin keeps the scan enable tree under the fast corner's limit once routed.
+repair_design -slew_margin 15
 repair_timing -setup -skip_last_gasp -repair_tns 100
-# Hold was repaired after the tree. Repair on global-route parasitics reroutes every touched net and ran
-# for over 40 minutes without progress on the few scan steps that it could not mend, so the last hold
-# misses go to the ECO stage on the routed database.
+# Hold was repaired after the tree with the chains in tree order; what the routed wires shift is
+# mended here, and the last misses go to the ECO stage on the routed database.
+# Hold repair takes the kit's delay cells, which the flow's bar on the thin xp sizes would leave out:
+# at FF and a light load HB4xp67 gives 28.6 ps against 11.0 for BUFx2, for 1.4 times its area.
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+repair_timing -hold -hold_margin 8 -max_buffer_percent 10 -verbose
+set_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 report_worst_slack -min
 global_route -start_incremental
 detailed_placement
