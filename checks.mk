@@ -10,9 +10,9 @@ CHECK_MODELS = $(CHECKS_DIR)/cells.v tb/models/fakeram7_128x64.sv tb/models/fake
 # the chains as stitched before the tree, or as ordered again after it
 CHECK_CHAINS = $(if $(filter stitch place global_place,$(notdir $(basename $(CHECK_DB)))),$(FLOW_DIR)/scan_chains.txt,$(FLOW_DIR)/scan_chains_cts.txt)
 
-.PHONY: scan-flush reset-xsim vt-mix own-checks checks-tests
+.PHONY: scan-flush reset-xsim vt-mix rtl-cosim own-checks checks-tests
 
-own-checks: scan-flush reset-xsim vt-mix
+own-checks: scan-flush reset-xsim vt-mix rtl-cosim
 
 # simulation models of the kit cells, from the typical Liberty of both flavours in use
 $(CHECKS_DIR)/cells.v: $(call src,scripts/cell_models.py) $(KIT_DIR)/macros.txt
@@ -35,6 +35,14 @@ reset-xsim: $(FLOW_DIR)/synth.v $(CHECK_NETLIST) $(CHECK_MODELS)
 	set -o pipefail; python3 scripts/reset_xsim.py $(CHECKS_DIR)/reset_xsim_layout $(CHECK_NETLIST) $(CHECK_MODELS) \
 		| tee $(CHECKS_DIR)/reset_xsim_layout.txt
 
+# the RTL against the synthesized and the layout netlist in lockstep under every bench run; this stands
+# in for sign-off's rtl comparison, which reads the kit clock gate in the RTL as a black box
+rtl-cosim: $(call src,scripts/rtl_cosim.py) $(FLOW_DIR)/synth.v $(CHECK_NETLIST) $(CHECK_MODELS)
+	set -o pipefail; python3 scripts/rtl_cosim.py $(CHECKS_DIR)/rtl_cosim_synth $(FLOW_DIR)/synth.v $(CHECK_MODELS) \
+		| tee $(CHECKS_DIR)/rtl_cosim_synth.txt
+	set -o pipefail; python3 scripts/rtl_cosim.py $(CHECKS_DIR)/rtl_cosim_layout $(CHECK_NETLIST) $(CHECK_MODELS) \
+		| tee $(CHECKS_DIR)/rtl_cosim_layout.txt
+
 vt-mix: $(CHECK_NETLIST)
 	set -o pipefail; python3 scripts/vt_mix.py $(CHECK_NETLIST) | tee $(CHECKS_DIR)/vt_mix.txt
 
@@ -49,4 +57,6 @@ checks-tests: $(FLOW_DIR)/synth.v $(CHECK_NETLIST) $(CHECK_MODELS)
 	grep "^reset_xsim: FAIL .* outputs unknown after reset" $(CHECKS_DIR)/reset_xsim_bad.txt
 	! python3 scripts/vt_mix.py tests/cases/checks_vt_heavy.v >$(CHECKS_DIR)/vt_mix_bad.txt
 	grep "^vt_mix: FAIL SLVT" $(CHECKS_DIR)/vt_mix_bad.txt
-	@echo "checks-tests: scan_flush, reset_xsim and vt_mix fail on their bad inputs"
+	! python3 scripts/rtl_cosim.py $(CHECKS_DIR)/rtl_cosim_bad $(CHECKS_DIR)/reset_cut.v $(CHECK_MODELS) >$(CHECKS_DIR)/rtl_cosim_bad.txt
+	grep "^rtl_cosim: FAIL .* runs:" $(CHECKS_DIR)/rtl_cosim_bad.txt
+	@echo "checks-tests: scan_flush, reset_xsim, vt_mix and rtl_cosim fail on their bad inputs"
