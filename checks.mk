@@ -35,8 +35,8 @@ reset-xsim: $(FLOW_DIR)/synth.v $(CHECK_NETLIST) $(CHECK_MODELS)
 	set -o pipefail; python3 scripts/reset_xsim.py $(CHECKS_DIR)/reset_xsim_layout $(CHECK_NETLIST) $(CHECK_MODELS) \
 		| tee $(CHECKS_DIR)/reset_xsim_layout.txt
 
-# the RTL against the synthesized and the layout netlist in lockstep under every bench run; this stands
-# in for sign-off's rtl comparison, which reads the kit clock gate in the RTL as a black box
+# the RTL against the synthesized and the layout netlist in lockstep under every bench run, a simulation
+# beside sign-off's proof
 rtl-cosim: $(call src,scripts/rtl_cosim.py) $(FLOW_DIR)/synth.v $(CHECK_NETLIST) $(CHECK_MODELS)
 	set -o pipefail; python3 scripts/rtl_cosim.py $(CHECKS_DIR)/rtl_cosim_synth $(FLOW_DIR)/synth.v $(CHECK_MODELS) \
 		| tee $(CHECKS_DIR)/rtl_cosim_synth.txt

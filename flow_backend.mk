@@ -1,6 +1,8 @@
 # Detailed routing repeats exactly only at a fixed thread count, so the back end pins its own.
 BACKEND_THREADS ?= 14
-BACKEND_ENV = FLOW_THREADS=$(BACKEND_THREADS) PYTHON_EXE=$(PYTHON_EXE)
+# detailed routing stops after this many iterations, clean or not
+ROUTE_ITERATIONS ?= 12
+BACKEND_ENV = FLOW_THREADS=$(BACKEND_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) PYTHON_EXE=$(PYTHON_EXE)
 BACKEND_COMMON = $(FLOW_COMMON) $(CONSTRAINTS) $(call src,flow/clock_report.tcl)
 
 .PHONY: cts route finish eco views
@@ -23,10 +25,17 @@ $(FLOW_DIR)/final.gds: $(call src,flow/finish.tcl flow/stream.py scripts/layout_
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.gds ;
 
-# The ECO rewrites final.odb and final.gds in place; the finished database is kept beside them.
-eco: $(call src,flow/eco.tcl) $(FLOW_DIR)/final.gds
-	cp $(FLOW_DIR)/final.odb $(FLOW_DIR)/final_before_eco.odb
-	$(call stage,eco,$(OPENROAD) -no_init -exit flow/eco.tcl,$(BACKEND_ENV))
+# The ECO stage repairs the last misses on the routed database, in a folder of its own.
+ECO_DIR = $(FLOW_DIR)/eco
+ECO_THREADS ?= 6
+eco: $(ECO_DIR)/final.gds
+
+$(ECO_DIR)/final.gds: $(call src,flow/eco.tcl flow/stream.py scripts/layout_image.py) $(BACKEND_COMMON) $(FLOW_DIR)/final.gds
+	@mkdir -p $(ECO_DIR)
+	cp $(FLOW_DIR)/final.odb $(ECO_DIR)/final.odb
+	$(call stage,eco,$(OPENROAD) -no_init -exit flow/eco.tcl,$(BACKEND_ENV) FLOW_THREADS=$(ECO_THREADS) FLOW_DIR=$(ECO_DIR))
+
+$(ECO_DIR)/final.odb: $(ECO_DIR)/final.gds ;
 
 # hand-off views, each corner's Liberty in a session of its own
 views: $(call src,flow/views.tcl) $(FLOW_DIR)/final.gds

@@ -190,6 +190,13 @@ All twelve runs take 4 to 7 s together on a shared machine, so the bench keeps w
 
 Each figure is also a check of its run, which fails when the figure misses its goal.
 
+RTL against the netlists
+------------------------
+
+``make rtl-cosim`` (``scripts/rtl_cosim.py``) runs every bench run with the RTL and a netlist side by side: a wrapper named ``murex_dma`` holds both, each top renamed, on the same inputs, with ``scan_en`` and ``scan_in`` held at 0 in the netlist. The bench sees the RTL's outputs, and the wrapper compares every output but ``scan_out`` at each falling edge of its clock from the first release of both resets on: an AXI payload only while its valid is high in both, and write data only in the byte lanes that its strobe enables, since the RTL and the netlist start their data registers without reset from different values (Verilator starts both at 0, and the netlist keeps many registers inverted). Kit cells come from the typical Liberty models that the own checks use, the SRAM macros from their own models. A run passes when its bench passes and no sample differs.
+
+On the synthesized netlist of the frozen RTL all 12 runs agreed, 17,059,814 output samples in all, with 1,047,915 valid or interrupt bits high. On the same netlist with the core reset synchronizer's input cut (``tests/cases/checks_reset_cut.sh``) every run differed, from ``rready`` and ``bready`` on, and ``make checks-tests`` requires that failure. It is a simulation over the bench's stimulus, not a proof; sign-off's ``rtl`` check gives the proof. That check had failed on the first layout, with 12,607 register next states differing or unproved and no cause found, and passed on the second layout from the same RTL.
+
 Bench faults
 ------------
 

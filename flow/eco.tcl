@@ -5,12 +5,18 @@ source flow/settings.tcl
 set reports $out/reports
 set block [ord::get_db_block]
 
-# parasitics, sign-off's own extraction where it has run
-# The ECO repairs against what sign-off timed. Without its files the kit's rules are extracted here.
-set parasitics [expr {[info exists ::env(SIGNOFF_PARASITICS)] ? $::env(SIGNOFF_PARASITICS) : "build/signoff/murex_dma/parasitics"}]
-set spef_ss [lindex [lsort [glob -nocomplain $parasitics/SS*.spef $parasitics/WC*.spef]] 0]
-set spef_ff [lindex [lsort [glob -nocomplain $parasitics/FF*.spef $parasitics/BC*.spef]] 0]
-if {$spef_ss ne "" && $spef_ff ne ""} {
+file mkdir $reports
+
+# parasitics
+# The ECO repairs against the kit's extraction rules, as the finishing stage reported; a folder of
+# sign-off's parasitics can be named instead, for a repair against what sign-off timed.
+set parasitics [expr {[info exists ::env(SIGNOFF_PARASITICS)] ? $::env(SIGNOFF_PARASITICS) : ""}]
+if {$parasitics ne ""} {
+    set spef_ss [lindex [lsort [glob -nocomplain $parasitics/SS*.spef]] 0]
+    set spef_ff [lindex [lsort [glob -nocomplain $parasitics/FF*.spef]] 0]
+    if {$spef_ss eq "" || $spef_ff eq ""} {
+        error "eco: no SS and FF parasitics in $parasitics"
+    }
     foreach scene {ss ff} file [list $spef_ss $spef_ff] {
         sta::set_path_divider [lindex [exec grep -m1 DIVIDER $file] 1]
         read_spef -corner $scene $file
@@ -24,7 +30,7 @@ if {$spef_ss ne "" && $spef_ff ne ""} {
     foreach scene {ss ff} {
         read_spef -corner $scene $out/eco_before.spef
     }
-    puts "eco: no sign-off parasitics in $parasitics, extracted with the kit's rules"
+    puts "eco: parasitics extracted with the kit's rules"
 }
 set ::clock_tree_built 1
 read_sdc constraints/murex_dma.flow.sdc
@@ -63,6 +69,35 @@ foreach inst [$block getInsts] {
 
 # repair
 global_route -start_incremental
+
+# output ports that share their net with logic
+# A scan output is driven by the last flip-flop of its chain, whose output also feeds logic. Each such
+# port gets a buffer of its own beside its pin, as every input port got one in placement.
+set buffered 0
+set port_buffers [expr {[info exists ::env(ECO_PORT_BUFFERS)] ? $::env(ECO_PORT_BUFFERS) : 1}]
+foreach port [$block getBTerms] {
+    if {!$port_buffers || [$port getIoType] ne "OUTPUT" || [$port getNet] eq "NULL"} continue
+    set net [$port getNet]
+    set loads 0
+    foreach pin [$net getITerms] {
+        if {[$pin isInputSignal]} { incr loads }
+    }
+    if {$loads == 0} continue
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 1000)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] output_buffer_$buffered]
+    set port_net [odb::dbNet_create $block output_port_net_$buffered]
+    $port disconnect
+    $port connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr buffered
+}
+puts "eco: $buffered output ports given a buffer"
 repair_design
 repair_timing -setup -skip_last_gasp
 # Hold repair takes the kit's delay cells, which the flow's bar on the thin xp sizes would leave out:

@@ -86,3 +86,53 @@ Each row is one run of the flow on the full-size ``murex_dma``. Setup slack is a
      - 4 (router), 0 (deck)
      - 11,952
      - :doc:`signoff_run1`
+   * - tree 3
+     - 08:03
+     - clock tree, chains by leaf net after the tree, port buffers
+     - +2.7
+     - 0
+     - +7.4
+     - did not converge (stopped at 29 extra iterations)
+     - not run
+     - 12,081 (15,398 with macros)
+     - :doc:`cts_scan_order`
+   * - tree 4
+     - 08:03
+     - clock tree, chains walked after the tree, delay cells for hold
+     - +6.5
+     - 0
+     - +2.7
+     - 0 after 5 extra iterations
+     - not run
+     - 12,239 (15,556 with macros)
+     - :doc:`cts_scan_order`
+   * - route 2
+     - 08:03
+     - detailed route, clean after 5 iterations
+     - +9.8
+     - 0
+     - -3.2
+     - 0
+     - 0 (router)
+     - 12,251 (15,568 with macros)
+     - :doc:`route_second_pass`
+   * - sign-off 2
+     - 08:03
+     - whole sign-off run on route 2
+     - +11.7
+     - 0
+     - -3.2
+     - 0
+     - 0 (router), 0 (deck)
+     - 12,133
+     - :doc:`signoff_run2`
+   * - ECO 1
+     - 08:03
+     - ECO on route 2, stopped in its detailed route
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 1,047,470 at 30% of iteration 0
+     - not measured
+     - :doc:`signoff_run2`

@@ -2,16 +2,16 @@ name,figure,value
 murex_dma,bench_event_latency_cycles,6
 murex_dma,bench_submit_interval_cycles,2
 murex_dma,bench_tc_beats_per_cycle,1
-murex_dma,cell_area_um2,11952.4
+murex_dma,cell_area_um2,12133
 murex_dma,core_area_um2,22050.8
 murex_dma,die_area_um2,22874.3
 murex_dma,excepted_endpoints,352
 murex_dma,exceptions,14
-murex_dma,hold_slack_ns,-0.141967
-murex_dma,max_delays_ns,6.25
+murex_dma,hold_slack_ns,-0.00322
+murex_dma,max_delays_ns,16.25
 murex_dma,period_ns,1.25
-murex_dma,power_mw,57.6202
-murex_dma,setup_slack_ns,-1.735
+murex_dma,power_mw,57.7241
+murex_dma,setup_slack_ns,0.011691
 murex_dma,synth_cells,63178
 murex_dma,timed_endpoints,62914
-murex_dma,wire_length_um,472673
+murex_dma,wire_length_um,499237

@@ -79,6 +79,8 @@ if {abs($utilization - $target_utilization) > 0.005} {
 set placed_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    # filler cells only close the rows after routing
+    if {[string match FILLER* [$master getName]]} continue
     set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 lappend checked [format "utilization %.1f%% at synthesis, %.1f%% placed" [expr {100 * $utilization}] [expr {100 * $placed_area / $core_area}]]
@@ -327,10 +329,14 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} continue
-        if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
-            fail "routing: [$net getName] runs on [[$shape getTechLayer] getName]"
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {1} {
+        set op [$decoder next]
+        if {$op == $odb::dbWireDecoder_END_DECODE} break
+        if {$op ni [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} continue
+        if {[[$decoder getLayer] getRoutingLevel] > $top_level} {
+            fail "routing: [$net getName] runs on [[$decoder getLayer] getName]"
             break
         }
     }

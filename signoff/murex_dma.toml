@@ -4,12 +4,12 @@ patience = 4
 
 [vars]
 flow = "build/flow"
-final = "final"
+layout = "build/flow"
 
 [files]
 synth = "$flow/synth.v"
-odb = "$flow/$final.odb"
-gds = "$flow/$final.gds"
+odb = "$layout/final.odb"
+gds = "$layout/final.gds"
 
 [[macro]]
 name = "fakeram7_128x64"
