@@ -44,3 +44,4 @@ views: $(call src,flow/views.tcl) $(FLOW_DIR)/final.gds
 	$(call stage,views_tt,$(OPENROAD) -no_init -exit flow/views.tcl,$(BACKEND_ENV) VIEW_CORNER=tt)
 	$(call stage,views_ff,$(OPENROAD) -no_init -exit flow/views.tcl,$(BACKEND_ENV) VIEW_CORNER=ff)
 	cp $(FLOW_DIR)/final.gds $(FLOW_DIR)/views/murex_dma.gds
+	cp pins/murex_dma.pins $(FLOW_DIR)/views/

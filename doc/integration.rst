@@ -147,7 +147,7 @@ The block uses M1 to M7 for signals and M8 and M9 for power. Its supply pins are
 Hand-off views
 --------------
 
-``make handoff`` builds the views below from the signed-off database, and lists them when it ends.
+``make views`` builds the views below from the final database into ``build/flow/views``. The block is not yet signed off, so these are the views of the latest layout, not of a signed-off one.
 
 .. list-table::
    :header-rows: 1
@@ -155,18 +155,18 @@ Hand-off views
    * - View
      - Content
    * - GDS
-     - layout of the block, with the kit's cell and macro layouts merged
+     - ``murex_dma.gds``, the layout of the block with the kit's cell layouts merged; the SRAM macros are left empty, as the kit ships no layout for them
    * - LEF
-     - abstract view with pins, obstructions on M1 to M7 and the M9 supply pins
+     - ``murex_dma.lef``, an abstract view with pins and obstructions
    * - Liberty
-     - timing model of the ports at the slow and fast corners, for each mode
+     - ``murex_dma_ss.lib``, ``murex_dma_tt.lib`` and ``murex_dma_ff.lib``, timing models of the ports in the ``func`` mode, each written in a session of its own corner and without the ports' driving cell
    * - Netlist
-     - final Verilog netlist
+     - ``murex_dma.v``, the final Verilog netlist without filler cells
    * - SPEF
-     - parasitics of the routed block
+     - ``murex_dma.spef``, parasitics of the routed block with the kit's extraction rules
    * - SDC
-     - constraints for ``func`` and ``shift``
+     - the constraint files of ``func`` and ``shift`` with the environment and exception files that they source; they also source the sign-off tool's ``sdc.tcl`` for the mean clock arrival, which is not copied
    * - Pin order
-     - the team's pin order, as the pin script writes it
+     - ``murex_dma.pins``, the pin script's input
 
 Timing in the Liberty and SPEF views rests on the typical-only SRAM views with a 10% derate, so the figures for paths through the macros are estimates.
