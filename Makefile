@@ -23,11 +23,16 @@ test:
 	$(MAKE) flow-ci flow-tests FLOW_THREADS=$(CI_CORES)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/stitch.odb -j $(CI_CORES) --out build/signoff/early
 
-# everything from a clean checkout to GDS and views, then the sign-off command and the own checks
-signoff: views
+# everything from a clean checkout to GDS and views, then the sign-off command and the own checks: a
+# whole run on the routed layout, whose hold reports choose the cells of the hold ECO, then a whole run
+# on the layout after it, which is the block's
+signoff:
+	$(MAKE) finish
+	-signoff run $(SIGNOFF_CONFIG) -D layout=$(FLOW_DIR) -j $(CI_CORES) --out build/signoff/routed
+	$(MAKE) views
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --out build/signoff/murex_dma; \
 	status=$$?; \
-	$(MAKE) own-checks flow-check CHECK_DB=$(FLOW_DIR)/final.odb || status=1; \
+	$(MAKE) own-checks flow-check || status=1; \
 	exit $$status
 
 clean:

@@ -4,7 +4,7 @@ CHECKS_DIR ?= build/checks
 OPENROAD ?= openroad
 
 # the latest layout database unless one is named
-CHECK_DB ?= $(firstword $(wildcard $(FLOW_DIR)/final.odb $(FLOW_DIR)/route.odb $(FLOW_DIR)/cts.odb) $(FLOW_DIR)/place.odb)
+CHECK_DB ?= $(firstword $(wildcard $(FLOW_DIR)/eco_vt/final.odb $(FLOW_DIR)/final.odb $(FLOW_DIR)/route.odb $(FLOW_DIR)/cts.odb) $(FLOW_DIR)/place.odb)
 CHECK_NETLIST = $(CHECKS_DIR)/$(notdir $(basename $(CHECK_DB))).v
 CHECK_MODELS = $(CHECKS_DIR)/cells.v tb/models/fakeram7_128x64.sv tb/models/fakeregfile_64x64.sv
 # the chains as stitched before the tree, or as ordered again after it
@@ -14,10 +14,15 @@ CHECK_CHAINS = $(if $(filter stitch place global_place,$(notdir $(basename $(CHE
 
 own-checks: scan-flush reset-xsim vt-mix rtl-cosim
 
-# simulation models of the kit cells, from the typical Liberty of both flavours in use
+# simulation models of the kit cells, from the typical Liberty of the flavours in use (RVT for the hold ECO)
 $(CHECKS_DIR)/cells.v: $(call src,scripts/cell_models.py) $(KIT_DIR)/macros.txt
-	@mkdir -p $(CHECKS_DIR)
-	python3 scripts/cell_models.py $@ $(KIT_DIR)/lib/asap7sc7p5t_*_LVT_TT.lib $(KIT_DIR)/lib/asap7sc7p5t_*_SLVT_TT.lib
+	@mkdir -p $(CHECKS_DIR)/rvt
+	for group in AO INVBUF OA SIMPLE; do \
+		gzip -dc $$(ls $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$${group}_RVT_TT_nldm_2*.lib.gz | head -1) \
+			>$(CHECKS_DIR)/rvt/asap7sc7p5t_$${group}_RVT_TT.lib || exit 1; \
+	done
+	python3 scripts/cell_models.py $@ $(KIT_DIR)/lib/asap7sc7p5t_*_LVT_TT.lib $(KIT_DIR)/lib/asap7sc7p5t_*_SLVT_TT.lib \
+		$(CHECKS_DIR)/rvt/asap7sc7p5t_*_RVT_TT.lib
 
 $(CHECK_NETLIST): $(call src,scripts/write_netlist.tcl) $(CHECK_DB)
 	@mkdir -p $(CHECKS_DIR)

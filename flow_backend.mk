@@ -5,7 +5,7 @@ ROUTE_ITERATIONS ?= 12
 BACKEND_ENV = FLOW_THREADS=$(BACKEND_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) PYTHON_EXE=$(PYTHON_EXE)
 BACKEND_COMMON = $(FLOW_COMMON) $(CONSTRAINTS) $(call src,flow/clock_report.tcl)
 
-.PHONY: cts route finish eco views
+.PHONY: cts route finish eco eco-vt views
 
 cts: $(FLOW_DIR)/cts.odb
 
@@ -37,11 +37,26 @@ $(ECO_DIR)/final.gds: $(call src,flow/eco.tcl flow/stream.py scripts/layout_imag
 
 $(ECO_DIR)/final.odb: $(ECO_DIR)/final.gds ;
 
-# hand-off views, each corner's Liberty in a session of its own
-views: $(call src,flow/views.tcl) $(FLOW_DIR)/final.gds
-	$(call stage,views,$(OPENROAD) -no_init -exit flow/views.tcl,$(BACKEND_ENV) VIEW_CORNER=)
-	$(call stage,views_ss,$(OPENROAD) -no_init -exit flow/views.tcl,$(BACKEND_ENV) VIEW_CORNER=ss)
-	$(call stage,views_tt,$(OPENROAD) -no_init -exit flow/views.tcl,$(BACKEND_ENV) VIEW_CORNER=tt)
-	$(call stage,views_ff,$(OPENROAD) -no_init -exit flow/views.tcl,$(BACKEND_ENV) VIEW_CORNER=ff)
-	cp $(FLOW_DIR)/final.gds $(FLOW_DIR)/views/murex_dma.gds
-	cp pins/murex_dma.pins $(FLOW_DIR)/views/
+# The hold ECO without new wires: cells of the paths that sign-off's hold reports of the routed layout
+# show under 4 ps are taken to their RVT twins, in a folder of its own. It reads the reports of a
+# whole sign-off run on the routed layout, as make signoff makes it.
+ECO_VT_DIR = $(FLOW_DIR)/eco_vt
+ROUTED_SIGNOFF ?= build/signoff/routed
+RVT_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
+eco-vt: $(ECO_VT_DIR)/final.gds
+
+$(ECO_VT_DIR)/final.gds: $(call src,flow/eco_vt.py flow/eco_vt.tcl flow/stream.py) $(FLOW_DIR)/final.gds
+	@mkdir -p $(ECO_VT_DIR)/reports
+	python3 flow/eco_vt.py $(RVT_LEF) $(ECO_VT_DIR)/reports/eco_vt_cells.txt $(wildcard $(ROUTED_SIGNOFF)/timing/*/*/hold.rpt)
+	$(call stage,eco_vt,$(OPENROAD) -no_init -exit flow/eco_vt.tcl,$(BACKEND_ENV) FLOW_DIR=$(ECO_VT_DIR) LAYOUT_DIR=$(FLOW_DIR))
+
+$(ECO_VT_DIR)/final.odb: $(ECO_VT_DIR)/final.gds ;
+
+# hand-off views of the layout after the hold ECO, each corner's Liberty in a session of its own
+views: $(call src,flow/views.tcl) $(ECO_VT_DIR)/final.gds
+	$(call stage,views,$(OPENROAD) -no_init -exit flow/views.tcl,$(BACKEND_ENV) FLOW_DIR=$(ECO_VT_DIR) VIEW_CORNER=)
+	$(call stage,views_ss,$(OPENROAD) -no_init -exit flow/views.tcl,$(BACKEND_ENV) FLOW_DIR=$(ECO_VT_DIR) VIEW_CORNER=ss)
+	$(call stage,views_tt,$(OPENROAD) -no_init -exit flow/views.tcl,$(BACKEND_ENV) FLOW_DIR=$(ECO_VT_DIR) VIEW_CORNER=tt)
+	$(call stage,views_ff,$(OPENROAD) -no_init -exit flow/views.tcl,$(BACKEND_ENV) FLOW_DIR=$(ECO_VT_DIR) VIEW_CORNER=ff)
+	cp $(ECO_VT_DIR)/final.gds $(ECO_VT_DIR)/views/murex_dma.gds
+	cp pins/murex_dma.pins $(ECO_VT_DIR)/views/

@@ -147,7 +147,7 @@ The block uses M1 to M7 for signals and M8 and M9 for power. Its supply pins are
 Hand-off views
 --------------
 
-``make views`` builds the views below from the final database into ``build/flow/views``. The block is not yet signed off, so these are the views of the latest layout, not of a signed-off one.
+``make views`` builds the views below from the final database, the layout after the hold ECO, into ``build/flow/eco_vt/views``. The block is not yet signed off, so these are the views of the latest layout, not of a signed-off one.
 
 .. list-table::
    :header-rows: 1

@@ -28,8 +28,8 @@ top_index = layout.cell(top).cell_index()
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
         cell.clear()
-for vt in ("L", "SL"):
-    layout.read(f"{kit}/gds/asap7sc7p5t_28_{vt}_220121a.gds")
+for flavour in sorted(glob.glob(f"{kit}/gds/asap7sc7p5t_28_*_220121a.gds")):
+    layout.read(flavour)
 
 # the top and what it places, nothing else
 final = db.Layout()

@@ -30,6 +30,11 @@ foreach vt {LVT SLVT} {
 foreach view $macro_views {
     read_liberty $kit/[lindex $view 2]
 }
+# The hold ECO may take cells to their RVT twins, read from the platform.
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_RVT_${tag}_nldm_2*.lib.gz]] 0]
+}
 read_db $out/final.odb
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3

@@ -136,3 +136,23 @@ Each row is one run of the flow on the full-size ``murex_dma``. Setup slack is a
      - 1,047,470 at 30% of iteration 0
      - not measured
      - :doc:`signoff_run2`
+   * - ECO 2
+     - 08:03
+     - hold ECO without new wires on route 2, five cells to RVT
+     - +11.7
+     - 0
+     - +0.2
+     - 0
+     - 0 (router), 0 (deck)
+     - 12,133
+     - :doc:`signoff_run3`
+   * - sign-off 3 and 4
+     - 08:03
+     - whole sign-off runs on ECO 2, before and after the pending list was narrowed
+     - +11.7
+     - 0
+     - +0.2
+     - 0
+     - 0 (router), 0 (deck)
+     - 12,133
+     - :doc:`signoff_run3`

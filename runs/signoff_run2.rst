@@ -71,4 +71,4 @@ Causes and what followed:
 
 With the pending list narrowed to the two items still missing, a rerun of the six checks that had failed (``--only slack,electrical,routing,lvs,clocks,rtl``, same layout) gave ``SIGNOFF PARTIAL`` with routing, LVS, clocks and ``rtl`` passing and slack and electrical open on exactly those two rows.
 
-The ECO stage (``flow/eco.tcl``, ``make eco``) was then run on this layout for both items, in a folder of its own. Its repair on the kit's extraction found 254 endpoints under the 10 ps hold margin and placed 249 hold cells, and gave the 16 scan outputs and one more output that shares its net with logic a buffer each, so 535 nets lost their wires. Its incremental detailed route then reported 1,047,470 markers at 30% of its first iteration, with 31 GB in use, and was stopped; a second attempt without the output buffers (501 nets) reached 1,048,431 markers at the same point and was stopped too. The router evidently took the wires that stayed as new conflicts; the cause was not found. A metal-only repair that takes cells of the three hold paths to the kit's RVT flavour, whose footprint and pins are those of the LVT cells, was tried next: OpenSTA stopped on an internal assertion or a segmentation fault in four of five sessions, and the script was not kept. Neither item is mended on this layout, and both stand in ``signoff/pending``.
+The ECO stage (``flow/eco.tcl``, ``make eco``) was then run on this layout for both items, in a folder of its own. Its repair on the kit's extraction found 254 endpoints under the 10 ps hold margin and placed 249 hold cells, and gave the 16 scan outputs and one more output that shares its net with logic a buffer each, so 535 nets lost their wires. Its incremental detailed route then reported 1,047,470 markers at 30% of its first iteration, with 31 GB in use, and was stopped; a second attempt without the output buffers (501 nets) reached 1,048,431 markers at the same point and was stopped too. The router evidently took the wires that stayed as new conflicts; the cause was not found. A metal-only repair that takes cells of the hold paths to the kit's RVT flavour, whose footprint, pins and metal are those of the LVT cells, was tried next. Choosing the cells in an OpenSTA session on the routed database stopped on an internal assertion or a segmentation fault in four of five sessions; choosing them from this run's hold reports and swapping them in a session without timing views worked, and :doc:`signoff_run3` is the run on its result.
