@@ -7,10 +7,10 @@ murex_dma,core_area_um2,22050.8
 murex_dma,die_area_um2,22874.3
 murex_dma,excepted_endpoints,352
 murex_dma,exceptions,14
-murex_dma,hold_slack_ns,-0.00322
+murex_dma,hold_slack_ns,0.000247
 murex_dma,max_delays_ns,16.25
 murex_dma,period_ns,1.25
-murex_dma,power_mw,57.7241
+murex_dma,power_mw,57.724
 murex_dma,setup_slack_ns,0.011691
 murex_dma,synth_cells,63178
 murex_dma,timed_endpoints,62914

@@ -54,4 +54,10 @@ The third whole ``signoff run`` (8 cores, ``--record``) on this layout took 18 m
      - 57.7 mW (48.3 in the macros, an estimate), 1.66%
      - 57.7 mW (48.3 in the macros, an estimate), 1.66%
 
-The hold slack at FF is thin (+0.25 ps), on typical-only SRAM views with a 10% derate for the bank pins, so it is an estimate there. With the hold row taken off the pending list, one item is left open: the buffers on the 16 scan outputs, which need new cells and wires and so the routing ECO, whose detailed route does not yet converge (:doc:`signoff_run2`). A fourth whole run with that list is recorded in ``runs/signoff.csv`` and in the README.
+The hold slack at FF is thin (+0.25 ps), on typical-only SRAM views with a 10% derate for the bank pins, so it is an estimate there. With the hold row taken off the pending list, one item is left open: the buffers on the 16 scan outputs, which need new cells and wires and so the routing ECO, whose detailed route does not yet converge (:doc:`signoff_run2`). A fourth whole run with that list (18 minutes, ``--record``, figures in ``runs/signoff.csv``) ended::
+
+    OPEN  electrical   12 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    SIGNOFF OPEN murex_dma (not signed off): 27 passed; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal those of run 3 above.

@@ -6,37 +6,37 @@ Murex-DMA is the event-triggered parameter-set DMA controller of a baseband DSP 
 
 ## Targets and results
 
-Measured figures come from the second whole sign-off run (`runs/signoff_run2.rst`, figures in `runs/signoff.csv`) on the layout built from commit b15130c (`runs/route_second_pass.rst`), unless the run column says otherwise. Every timing and power figure that involves an SRAM macro rests on the typical-only macro views with a 10% derate, so it is an estimate. The block is not signed off: the two items still missing stand in `signoff/pending`.
+Measured figures come from the whole sign-off runs on the layout built from the scripts of commit b15130c (`runs/route_second_pass.rst`) and mended by the hold ECO of commit ae37d7a (`runs/signoff_run3.rst`): the fourth run, with the pending list as committed, is recorded in `runs/signoff.csv`, unless the run column says otherwise. Every timing and power figure that involves an SRAM macro rests on the typical-only macro views with a 10% derate, so it is an estimate. The block is not signed off: one item is still missing and stands in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Transfer controller throughput | at least 0.95 beats a cycle | 1.000 | bench `test=workload` |
 | Event to request latency | at most 7 cycles | 6 | bench `test=latency` |
 | Submission interval | at most 2.0 cycles | 2.000 | bench `test=latency` |
-| Coverage | 90% of lines and branches | 99.0% and 98.8% | sign-off run 2 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off run 2 |
-| Setup at SS, 1.25 ns | 0 | +11.7 ps (functional), +1.06 ns (shift) | sign-off run 2 |
-| Hold at SS, TT and FF | 0 | +5.4, +2.7 and -3.2 ps: 3 of 30,422 endpoints at FF miss, open | sign-off run 2 |
-| Clock-pin slew, port register skew | 60 ps at TT, 62.5 ps | 56.8 ps, 50.3 ps | sign-off run 2 |
-| Outline | 4:3, 56% at synthesis | 174.64 x 130.98 um die, 56.0% at synthesis, 70.6% routed | sign-off run 2 |
-| Cells | about 50,000 | 79,103 placed (63,178 synthesized) | sign-off run 2 |
+| Coverage | 90% of lines and branches | 99.0% and 98.8% | sign-off run 4 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off run 4 |
+| Setup at SS, 1.25 ns | 0 | +11.7 ps (functional), +1.06 ns (shift) | sign-off run 4 |
+| Hold at SS, TT and FF | 0 | +13.1, +8.7 and +0.2 ps, both modes (-3.2 ps at FF before the hold ECO) | sign-off runs 3 and 4 |
+| Clock-pin slew, port register skew | 60 ps at TT, 62.5 ps | 56.8 ps, 50.3 ps | sign-off run 4 |
+| Outline | 4:3, 56% at synthesis | 174.64 x 130.98 um die, 56.0% at synthesis, 70.6% routed | sign-off run 4 |
+| Cells | about 50,000 | 79,103 placed (63,178 synthesized) | sign-off run 4 |
 | SRAM macros, no withdrawn shape | 12 | 4 `fakeram7_128x64`, 8 `fakeregfile_64x64`, check passes | `scripts/check_withdrawn` |
 | SLVT share | at most 32% | 0.49% | `make vt-mix` on the final netlist |
-| Static IR drop | at most 3% per rail, 2 mW a macro | 1.66% | sign-off run 2 |
-| Routing, DRC, LVS | clean | 0 router markers, kit deck clean, LVS clean | sign-off run 2 |
-| RTL against the final netlist | equal | proved by sign-off; 12 bench runs in lockstep agree | sign-off run 2, `make rtl-cosim` |
-| Ports | each input and output buffered | 656 inputs buffered; 16 scan outputs share a net with logic, open | sign-off run 2 |
+| Static IR drop | at most 3% per rail, 2 mW a macro | 1.66% | sign-off run 4 |
+| Routing, DRC, LVS | clean | 0 router markers, kit deck clean, LVS clean | sign-off run 4 |
+| RTL against the final netlist | equal | proved by sign-off; 12 bench runs in lockstep agree | sign-off run 4, `make rtl-cosim` |
+| Ports | each input and output buffered | 656 inputs buffered; 16 scan outputs share a net with logic, open | sign-off run 4 |
 | Scan shift, 16 chains | every chain flushes | pass, 16 chains, 14,634 flip-flops, on the final netlist | `make scan-flush` |
 | Four-state reset | no control output unknown | pass on the synthesized and final netlists | `make reset-xsim` |
-| Sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL in the whole run, on pending rows of the first run that no longer failed; with the list narrowed, a rerun of those checks left only the two open items | sign-off run 2 and its rerun |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, port buffers open; not signed off | sign-off run 4 |
 
 ## Status
 
-Closed: the specification, plan, rebank note and review table (`doc/`), the full-size RTL, the bench and reference model with the three throughput and latency figures met, the Murphi models (`make model`), and the flow from RTL to GDS with a designed floorplan, power grid, scan and clock tree. On the second layout setup is met at every corner in both modes, routing is clean, LVS and the kit's deck pass, the clock-pin slew and port register skew are within their limits, the `rtl` proof and gate simulation pass, and the hand-off views are built (`make views`, in `build/flow/views`). After the clock tree the scan chains are walked again in clock order and hold is repaired with delay cells, which took hold from -142 ps on 2,410 endpoints to the three endpoints below.
+Closed: the specification, plan, rebank note and review table (`doc/`), the full-size RTL, the bench and reference model with the three throughput and latency figures met, the Murphi models (`make model`), and the flow from RTL to GDS with a designed floorplan, power grid, scan and clock tree. On the second layout, after the hold ECO, setup and hold are met at every corner in both modes, routing is clean, LVS and the kit's deck pass, the clock-pin slew and port register skew are within their limits, the `rtl` proof and gate simulation pass, and the hand-off views are built (`make views`, in `build/flow/eco_vt/views`). After the clock tree the scan chains are walked again in clock order and hold is repaired with delay cells; the last three hold misses (-3.2 ps at FF) were mended by taking five cells to the kit's RVT flavour, with no wire changed. The hold margin at FF is thin (+0.25 ps).
 
-Open, each with its figure in `signoff/pending`: hold at FF on three endpoints, by up to 3.2 ps, and buffers on the 16 scan outputs. The ECO stage written for both (`make eco`, in `build/flow/eco`) left 1,047,470 router markers in the first iteration of its detailed route and was stopped, so neither is mended on this layout.
+Open, with its figure in `signoff/pending`: buffers on the 16 scan outputs, each of which shares the net of its chain's last flip-flop with logic. The routing ECO written for it (`make eco`, in `build/flow/eco`) left over a million router markers in the first iteration of its detailed route and was stopped (`runs/signoff_run2.rst`).
 
-`make signoff` rebuilds everything from a clean checkout and runs the sign-off command and the own checks. On this machine with 14 threads for the back end, the stages of the second layout took about 1 h 52 min from synthesis to the views (90 min of it in routing, 6 min in the clock tree, 4 min in global placement), the whole sign-off run 22 min on 8 cores and the own checks about 12 min; of the flow stages, routing needs 30 GB at its peak and no other more than 3.1 GB; the memory of the sign-off run and the own checks was not measured.
+`make signoff` rebuilds everything from a clean checkout: the flow to the routed layout, a whole sign-off run on it whose hold reports choose the cells of the hold ECO, the ECO and the views, a whole sign-off run on the result, and the own checks. On this machine with 14 threads for the back end, the stages of the second layout took about 1 h 52 min from synthesis to the views (90 min of it in routing, 6 min in the clock tree, 4 min in global placement), each whole sign-off run 18 to 22 min on 8 cores, the hold ECO about a minute and the own checks about 12 min; of the flow stages, routing needs 30 GB at its peak and no other more than 3.1 GB; the memory of the sign-off run and the own checks was not measured.
 
 ## RTL freeze
 
@@ -51,8 +51,9 @@ The sign-off tool `signoff` must be on the path, with Yosys (with `read_slang`),
 | `make test` | the landing test: bench, coverage and mutants under `signoff`, the flow through global placement with its checks, and `signoff run --early` |
 | `make place` | synthesis, floorplan, scan swap, power grid, global placement, scan stitching and placement, in `build/flow` |
 | `make finish` | clock tree, routing and the final database and GDS |
-| `make eco` | the ECO stage on the routed database, in `build/flow/eco`; its detailed route does not converge yet (`runs/signoff_run2.rst`) |
-| `make views` | GDS, abstract LEF, Liberty per corner, netlist, SPEF and SDC in `build/flow/views` |
+| `make eco` | the routing ECO on the routed database, in `build/flow/eco`; its detailed route does not converge yet (`runs/signoff_run2.rst`) |
+| `make eco-vt` | the hold ECO without new wires, from a sign-off run's hold reports (`ROUTED_SIGNOFF`), in `build/flow/eco_vt` |
+| `make views` | GDS, abstract LEF, Liberty per corner, netlist, SPEF, SDC and pin order of the layout after the hold ECO, in `build/flow/eco_vt/views` |
 | `make own-checks` | scan shift flush, four-state reset, Vt mix and the RTL against both netlists |
 | `make signoff` | everything from a clean checkout, then the whole `signoff run` and the own checks |
 | `make model` | the Murphi models of the request pipeline and the read IDs |
