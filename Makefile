@@ -9,6 +9,7 @@ all: place
 
 include flow.mk
 include flow_backend.mk
+include flow_eco.mk
 include model/murphi/model.mk
 include checks.mk
 include pictures.mk

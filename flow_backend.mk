@@ -20,22 +20,11 @@ $(FLOW_DIR)/route.odb: $(call src,flow/route.tcl) $(BACKEND_COMMON) $(FLOW_DIR)/
 # the finishing stage writes final.odb, final.def, final.v, final.gds and the picture
 finish: $(FLOW_DIR)/final.gds
 
-$(FLOW_DIR)/final.gds: $(call src,flow/finish.tcl flow/stream.py scripts/layout_image.py) $(BACKEND_COMMON) $(FLOW_DIR)/route.odb
+$(FLOW_DIR)/final.gds: $(call src,flow/finish.tcl flow/hold_vt.tcl flow/eco_vt.tcl flow/stream.py scripts/layout_image.py) $(BACKEND_COMMON) $(FLOW_DIR)/route.odb
 	$(call stage,finish,$(OPENROAD) -no_init -exit flow/finish.tcl,$(BACKEND_ENV))
+	$(call stage,finish_swaps,$(OPENROAD) -no_init -exit flow/eco_vt.tcl,$(BACKEND_ENV) LAYOUT_DIR=$(FLOW_DIR) VT_LIST=$(FLOW_DIR)/reports/final_hold_vt.txt)
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.gds ;
-
-# The ECO stage repairs the last misses on the routed database, in a folder of its own.
-ECO_DIR = $(FLOW_DIR)/eco
-ECO_THREADS ?= 6
-eco: $(ECO_DIR)/final.gds
-
-$(ECO_DIR)/final.gds: $(call src,flow/eco.tcl flow/stream.py scripts/layout_image.py) $(BACKEND_COMMON) $(FLOW_DIR)/final.gds
-	@mkdir -p $(ECO_DIR)
-	cp $(FLOW_DIR)/final.odb $(ECO_DIR)/final.odb
-	$(call stage,eco,$(OPENROAD) -no_init -exit flow/eco.tcl,$(BACKEND_ENV) FLOW_THREADS=$(ECO_THREADS) FLOW_DIR=$(ECO_DIR))
-
-$(ECO_DIR)/final.odb: $(ECO_DIR)/final.gds ;
 
 # The hold ECO without new wires: cells of the paths that sign-off's hold reports of the routed layout
 # show under 4 ps are taken to their RVT twins, in a folder of its own. It reads the reports of a
@@ -48,7 +37,7 @@ eco-vt: $(ECO_VT_DIR)/final.gds
 $(ECO_VT_DIR)/final.gds: $(call src,flow/eco_vt.py flow/eco_vt.tcl flow/stream.py) $(FLOW_DIR)/final.gds
 	@mkdir -p $(ECO_VT_DIR)/reports
 	python3 flow/eco_vt.py $(RVT_LEF) $(ECO_VT_DIR)/reports/eco_vt_cells.txt $(wildcard $(ROUTED_SIGNOFF)/timing/*/*/hold.rpt)
-	$(call stage,eco_vt,$(OPENROAD) -no_init -exit flow/eco_vt.tcl,$(BACKEND_ENV) FLOW_DIR=$(ECO_VT_DIR) LAYOUT_DIR=$(FLOW_DIR))
+	$(call stage,eco_vt,$(OPENROAD) -no_init -exit flow/eco_vt.tcl,$(BACKEND_ENV) FLOW_DIR=$(ECO_VT_DIR) LAYOUT_DIR=$(FLOW_DIR) VT_LIST=$(ECO_VT_DIR)/reports/eco_vt_cells.txt)
 
 $(ECO_VT_DIR)/final.odb: $(ECO_VT_DIR)/final.gds ;
 

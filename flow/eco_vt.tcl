@@ -1,13 +1,14 @@
-# Hold ECO without new wires: the swaps that flow/eco_vt.py chose, made on the routed database with
-# no timing views loaded, then the database, netlist and layout written. Only masters change, to the
-# RVT twin of the same footprint, pins and metal: no cell moves and no wire changes.
+# Swaps to slower twins of the same footprint, pins and metal, made on the routed database with no
+# timing views loaded, then the database, netlist and layout written. No cell moves and no wire
+# changes. The list comes from flow/hold_vt.tcl in the finishing stage, or from flow/eco_vt.py after a
+# sign-off run.
 set out $::env(FLOW_DIR)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set kit $::env(KIT_DIR)
 read_db $::env(LAYOUT_DIR)/final.odb
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 set block [ord::get_db_block]
-set list [open $out/reports/eco_vt_cells.txt r]
+set list [open $::env(VT_LIST) r]
 set count 0
 while {[gets $list line] >= 0} {
     if {[string match "#*" $line]} continue
@@ -24,7 +25,7 @@ while {[gets $list line] >= 0} {
     incr count
 }
 close $list
-puts "eco_vt: $count cells taken to RVT"
+puts "eco_vt: $count cells taken to a slower twin"
 write_db $out/final.odb
 write_def $out/final.def
 write_verilog $out/final.v

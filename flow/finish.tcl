@@ -34,6 +34,25 @@ foreach scene {ss ff} {
     read_spef -corner $scene $out/final.spef
 }
 read_sdc constraints/murex_dma.flow.sdc
+report_worst_slack -max > $reports/final_repair.rpt
+report_worst_slack -min >> $reports/final_repair.rpt
+report_tns -min >> $reports/final_repair.rpt
+
+# hold repair by slower twins
+# The routed hold slack at FF is within 0.1 ps of sign-off's here, while the global route's estimate
+# loses up to 8.5 ps on 1% of endpoints, so the last hold misses are mended on these parasitics.
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+foreach corner {ss ff} tag {SS FF} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+        read_liberty -corner $corner [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_RVT_${tag}_nldm_2*.lib*]] 0]
+    }
+}
+source flow/hold_vt.tcl
+repair_hold_vt 4 $reports/final_hold_vt.txt
+report_worst_slack -max >> $reports/final_repair.rpt
+report_worst_slack -min >> $reports/final_repair.rpt
+report_tns -min >> $reports/final_repair.rpt
+
 report_worst_slack -max > $reports/final_wns.rpt
 report_tns -max >> $reports/final_wns.rpt
 report_worst_slack -min >> $reports/final_wns.rpt
@@ -51,8 +70,8 @@ report_cell_usage -verbose -file $reports/final_cells.rpt
 source flow/clock_report.tcl
 clock_report $reports/final_clocks.rpt
 
-# layout and picture
-exec $::env(PYTHON_EXE) flow/stream.py $kit $platform $out/final.def $out/final.gds >@ stdout 2>@ stderr
+# picture
+# flow/eco_vt.tcl makes the swaps on final.odb and streams the layout.
 exec -ignorestderr $::env(PYTHON_EXE) scripts/layout_image.py $kit $out/final.def $reports/final_full.png
 exec convert $reports/final_full.png -resize 800x600 PNG8:$reports/final.png
 file delete $reports/final_full.png

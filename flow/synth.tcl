@@ -31,7 +31,9 @@ chformal -remove
 delete {t:$scopeinfo} {t:$print}
 
 # coarse, per unit
-synth -top $top -run :fine
+# Registers stay out of memory read ports. Merged into one, a register is rebuilt by the memory mapper
+# under a generated name, and sign-off's comparison with the RTL then finds no partner for it.
+synth -top $top -run :fine -nordff
 design -save coarse
 
 # cell count per unit, quick map

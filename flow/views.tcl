@@ -73,8 +73,8 @@ foreach vt {LVT SLVT} {
 foreach view $macro_views {
     read_liberty $kit/[lindex $view 2]
 }
-foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_RVT_${tag}_nldm_2*.lib.gz]] 0]
+foreach group {AO INVBUF OA SIMPLE SEQ} {
+    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_RVT_${tag}_nldm_2*.lib*]] 0]
 }
 read_db $layout/final.odb
 source $platform/setRC.tcl
