@@ -447,7 +447,7 @@ Each scan chain keeps its flip-flops and is walked again after the tree, with a 
      - 60 ps at TT (limit)
      -
 
-The hold margins are taken from what the flow's estimate overstates the routed slack by at FF, endpoint by endpoint, on the previous layout: after the tree, 95% of the endpoints lost at most 3.9 ps to routing (1% lost 7.5 ps and more), so the tree stage repairs to 4 ps, and the global route stage repairs to 5 ps, since detailed routing took up to 4.5 ps from the worst endpoints after it. The flow's timing on extracted parasitics matched sign-off's worst hold endpoint to 0.01 ps, so no further margin is kept for sign-off. The budget is 3,500 hold cells, most on scan steps between regions, against 9,828 on the previous tree. Should the first whole sign-off run on the flow's layout still find a hold miss, ``make signoff`` runs the hold ECO (``make eco-vt``), which takes the cells of the sign-off hold paths under 4 ps to their RVT twins of the same footprint and metal, and a second whole run judges the layout after it.
+The hold margins are taken from what the flow's estimate overstates the routed slack by at FF, endpoint by endpoint, on the previous layout. After the tree, 95% of the endpoints lost at most 3.9 ps to routing, so the tree stage repairs to 4 ps. The global route stage repairs to 5 ps, which covers 94% of the endpoints. Routing then takes up to 8.5 ps from 1% of them, so the finishing stage repairs hold again on its own extracted parasitics, where the worst hold endpoint at FF matched sign-off's to 0.05 ps. It takes a cell of each path under 4 ps to its slower Vt twin of the same footprint and metal (SLVT to LVT, LVT to RVT), nearest the endpoint first and the launching flip-flop last, and keeps a swap only where setup keeps its slack or 4 ps. No cell moves and no wire changes. The budget is 3,500 hold cells, most on scan steps between regions, against 9,828 on the previous tree. Should the first whole sign-off run on the flow's layout still find a hold miss, ``make signoff`` runs the hold ECO (``make eco-vt``), which makes the same kind of swap on the cells of sign-off's hold paths under 4 ps, and a second whole run judges the layout after it.
 
 Budgets
 -------

@@ -24,6 +24,8 @@ set dbu [$block getDefUnits]
 
 # targets of the specification
 set target_utilization 0.56
+# outline fixed at RTL freeze, when 9,028 um2 of cells and 3,317 um2 of macros filled 56% of its core
+set target_die {174.640 130.980}
 set target_aspect [expr {4.0 / 3.0}]
 set top_signal_layer M7
 set target_chains 16
@@ -56,6 +58,13 @@ set aspect [expr {double([$die dx]) / [$die dy]}]
 if {abs($aspect / $target_aspect - 1.0) > 0.002} {
     fail [format "outline: die aspect %.4f, the target is 4:3" $aspect]
 }
+set die_um [list [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
+foreach size $die_um target $target_die {
+    if {abs($size - $target) > 0.001} {
+        fail [format "outline: die %.3f x %.3f um, the outline frozen at RTL freeze is %.3f x %.3f um" {*}$die_um {*}$target_die]
+        break
+    }
+}
 set synthesized {}
 set file [open $record]
 foreach line [split [read $file] "\n"] {
@@ -72,8 +81,10 @@ foreach key {cell_area_um2 macro_area_um2} {
 }
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set utilization [expr {([dict get $synthesized cell_area_um2] + [dict get $synthesized macro_area_um2]) / $core_area}]
-if {abs($utilization - $target_utilization) > 0.005} {
-    fail [format "utilization: synthesized cells and macros fill %.1f%% of the core, the target is %.0f%%" \
+# A netlist that shrank after the freeze leaves the frozen core less full, while one that grew past it
+# would crowd it.
+if {$utilization - $target_utilization > 0.005} {
+    fail [format "utilization: synthesized cells and macros fill %.1f%% of the frozen core, over the target of %.0f%%" \
         [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
 }
 set placed_area 0.0
