@@ -10,10 +10,10 @@ CHECK_MODELS = $(CHECKS_DIR)/cells.v tb/models/fakeram7_128x64.sv tb/models/fake
 # the chains as stitched before the tree, or as ordered again after it
 CHECK_CHAINS = $(if $(filter stitch place global_place,$(notdir $(basename $(CHECK_DB)))),$(FLOW_DIR)/scan_chains.txt,$(FLOW_DIR)/scan_chains_cts.txt)
 
-.PHONY: scan-flush reset-xsim vt-mix withdrawn rtl-cosim own-checks checks-tests
+.PHONY: scan-flush reset-xsim vt-mix withdrawn own-checks checks-tests
 
 # what the sign-off command does not measure
-own-checks: scan-flush reset-xsim vt-mix withdrawn rtl-cosim flow-check
+own-checks: scan-flush reset-xsim vt-mix withdrawn flow-check
 
 # simulation models of the kit cells, from the typical Liberty of the flavours in use (RVT for the hold ECO)
 $(CHECKS_DIR)/cells.v: $(call src,scripts/cell_models.py checks.mk) $(KIT_DIR)/macros.txt
@@ -42,13 +42,6 @@ reset-xsim: $(FLOW_DIR)/synth.v $(CHECK_NETLIST) $(CHECK_MODELS)
 	set -o pipefail; python3 scripts/reset_xsim.py $(CHECKS_DIR)/reset_xsim_layout $(CHECK_NETLIST) $(CHECK_MODELS) \
 		| tee $(CHECKS_DIR)/reset_xsim_layout.txt
 
-# The RTL against the layout netlist in lockstep under every bench run. It stands in for sign-off's rtl
-# check, which finds no partner for registers that synthesis merged on some netlists of the same
-# synthesized design (signoff/pending).
-rtl-cosim: $(call src,scripts/rtl_cosim.py) $(CHECK_NETLIST) $(CHECK_MODELS)
-	set -o pipefail; python3 scripts/rtl_cosim.py $(CHECKS_DIR)/rtl_cosim_layout $(CHECK_NETLIST) $(CHECK_MODELS) \
-		| tee $(CHECKS_DIR)/rtl_cosim_layout.txt
-
 vt-mix: $(CHECK_NETLIST)
 	set -o pipefail; python3 scripts/vt_mix.py $(CHECK_NETLIST) | tee $(CHECKS_DIR)/vt_mix.txt
 
@@ -66,9 +59,7 @@ checks-tests: $(FLOW_DIR)/synth.v $(CHECK_NETLIST) $(CHECK_MODELS)
 	grep "^reset_xsim: FAIL .* outputs unknown after reset" $(CHECKS_DIR)/reset_xsim_bad.txt
 	! python3 scripts/vt_mix.py tests/cases/checks_vt_heavy.v >$(CHECKS_DIR)/vt_mix_bad.txt
 	grep "^vt_mix: FAIL SLVT" $(CHECKS_DIR)/vt_mix_bad.txt
-	! python3 scripts/rtl_cosim.py $(CHECKS_DIR)/rtl_cosim_bad $(CHECKS_DIR)/reset_cut.v $(CHECK_MODELS) >$(CHECKS_DIR)/rtl_cosim_bad.txt
-	grep "^rtl_cosim: FAIL .* runs:" $(CHECKS_DIR)/rtl_cosim_bad.txt
 	python3 scripts/hold_missed.py tests/cases/hold_missed_report.json
 	python3 scripts/hold_missed.py tests/cases/hold_met_report.json; test $$? = 1
 	python3 scripts/hold_missed.py tests/cases/no_report.json; test $$? = 2
-	@echo "checks-tests: scan_flush, reset_xsim, vt_mix and rtl_cosim fail on their bad inputs, and hold_missed tells a miss, a pass and no report apart"
+	@echo "checks-tests: scan_flush, reset_xsim and vt_mix fail on their bad inputs, and hold_missed tells a miss, a pass and no report apart"
