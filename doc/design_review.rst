@@ -1,7 +1,7 @@
 Murex-DMA design review
 =======================
 
-The plan was reviewed against the requirements by working concrete cases through it: budgets recomputed, area and pins against the floorplan, clocks, resets and the design's own hazards. The table keeps every fault found, with its failing case, the fix that the plan and the interface specification now carry, and the test or run that covers it. Bench runs are named by their ``+test=`` argument. Cases P1 to P3 come from a second reading of the plan, cases M1 to M3 from the models, and cases D1 to D4 from the reset and floorplan derivations. Cases L1 to L4 come from a reading of the second layout's run records, scripts and pictures.
+The plan was reviewed against the requirements by working concrete cases through it: budgets recomputed, area and pins against the floorplan, clocks, resets and the design's own hazards. The table keeps every fault found, with its failing case, the fix that the plan and the interface specification now carry, and the test or run that covers it. Bench runs are named by their ``+test=`` argument. Cases P1 to P3 come from a second reading of the plan, cases M1 to M3 from the models, and cases D1 to D4 from the reset and floorplan derivations. Cases L1 to L4 come from a reading of the second layout's run records, scripts and pictures, and case L5 from the RTL comparison run again on the closing layout.
 
 .. list-table::
    :header-rows: 1
@@ -145,13 +145,18 @@ The plan was reviewed against the requirements by working concrete cases through
    * - L3
      - The routing ECO stage reached over a million router markers in the first iteration of its detailed route, twice, with the cause not found.
      - moderate
-     - None yet: the cause is not recorded, and the hold ECO without new wires (``make eco-vt``) serves the last hold misses meanwhile.
-     - not covered
+     - Two causes: extraction inside the ECO session rewrites every wire, and the router reads them back with pins it cannot reach (50,507 markers where 18 stood without it); and a detailed route of a routed database costs the memory of a full route. The stage now reads the parasitics that the finishing stage wrote, holds every unchanged net as fixed metal, routes the changed nets strip by strip in sessions of their own, and frees only the nets of a strip's markers for a rerouting session.
+     - the routing ECO record (250 cells and 499 nets on the second route's layout, 0 markers in each strip, FF hold -3.22 to +9.96 ps, largest session 10.0 GB)
    * - L4
      - Hold at FF closed at +0.25 ps only after a hold ECO chosen from the previous sign-off run's reports, so ``make signoff`` always ran sign-off twice.
      - moderate
-     - The flow repairs hold with margins measured on the previous layout (4 ps after the tree, 5 ps after global routing). ``make signoff`` runs the hold ECO and a second whole run only if the first run on the flow's own layout misses hold (``scripts/hold_missed.py``).
-     - route 3 (4 endpoints missed by up to 0.75 ps at FF, the input port ``evt[63]`` and three macro inputs) and the closing run of ``make signoff``
+     - The flow repairs hold with margins measured on the previous layout (4 ps after the tree, 5 ps after global routing), and the finishing stage mends what routing takes beyond that on its own extracted parasitics, by slower Vt twins of the same footprint and metal, to 4 ps. ``make signoff`` runs the hold ECO and a second whole run only if the first run on the flow's own layout misses hold (``scripts/hold_missed.py``).
+     - the finishing stage of commit bf19d05 (128 cells taken to a slower twin, hold at FF -1.01 to +4.01 ps on the flow's parasitics) and sign-off run 9 on that layout
+   * - L5
+     - Sign-off's ``rtl`` check found no partner for about 410 RTL registers on some databases of one synthesized netlist, and the fault was put down to the check. The synthesized netlist held 96 flip-flops with generated names: Yosys had merged RTL registers into the read ports of small arrays, and the memory mapper rebuilt them under new names.
+     - moderate
+     - Synthesis keeps registers out of memory read ports (``-nordff``), so every register keeps its RTL name. The netlist lost 96 flip-flops and 3,244 cells.
+     - ``rtl`` on the floorplan and placed databases of the new netlist, and sign-off run 9 (the RTL comparison record)
 
 Bench runs named above
 ----------------------
