@@ -26,23 +26,25 @@ test:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/stitch.odb -j $(CI_CORES) --out build/signoff/early
 
 # everything from a clean checkout: the flow to the routed layout and its views, a whole sign-off run
-# on that layout, and the own checks. Hold is closed in the flow, last by slower Vt twins on the
-# finishing stage's parasitics. Only where that run still finds a hold miss does the hold ECO take the
-# cells of its hold paths under 4 ps to their slower twins, and a second whole run judges the layout
-# after it, which is then the block's.
-# Each whole run holds the release bars, since every build of main is a release candidate.
+# on that layout that records its figures, and the own checks. Hold and setup are closed in the flow,
+# last by Vt twins on the finishing stage's parasitics. Only where that run still finds a hold miss
+# does the hold ECO take the cells of its hold paths under 4 ps to their slower twins, and a second
+# whole run judges and records the layout after it, which is then the block's. The last sign-off run
+# holds the release bars and compares its figures with the record that the run before it wrote (the
+# command takes --release and --record only in runs of their own).
 # A sign-off run keeps a line of its own, because make -n runs every line that holds $(MAKE); its
 # status is kept in a file so that the own checks still run after a failed sign-off.
-RELEASE ?= --release
 signoff:
 	$(MAKE) finish
 	$(MAKE) views LAYOUT_DIR=$(FLOW_DIR)
 	@mkdir -p build/signoff
 	echo $(FLOW_DIR) >build/signoff/layout
-	signoff run $(SIGNOFF_CONFIG) -D layout=$(FLOW_DIR) -j $(CI_CORES) $(RELEASE) --record --out build/signoff/murex_dma; echo $$? >build/signoff/murex_dma.status
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(FLOW_DIR) -j $(CI_CORES) --record --out build/signoff/murex_dma; echo $$? >build/signoff/murex_dma.status
 	$(MAKE) signoff-hold-eco
+	signoff run $(SIGNOFF_CONFIG) -D layout=$$(cat build/signoff/layout) -j $(CI_CORES) --release --out build/signoff/release; echo $$? >build/signoff/release.status
 	$(MAKE) -k own-checks CHECK_DB=$$(cat build/signoff/layout)/final.odb
 	test "$$(cat build/signoff/murex_dma.status)" = 0
+	test "$$(cat build/signoff/release.status)" = 0
 
 # the hold ECO and a second whole run, where the first run's slack check has a hold item that failed
 signoff-hold-eco:
@@ -51,7 +53,7 @@ signoff-hold-eco:
 	1) ;; \
 	0) $(MAKE) eco-vt ROUTED_SIGNOFF=build/signoff/murex_dma && $(MAKE) views LAYOUT_DIR=$(ECO_VT_DIR) \
 		&& echo $(ECO_VT_DIR) >build/signoff/layout \
-		&& { signoff run $(SIGNOFF_CONFIG) -D layout=$(ECO_VT_DIR) -j $(CI_CORES) $(RELEASE) --record --out build/signoff/murex_dma_eco; \
+		&& { signoff run $(SIGNOFF_CONFIG) -D layout=$(ECO_VT_DIR) -j $(CI_CORES) --record --out build/signoff/murex_dma_eco; \
 			echo $$? >build/signoff/murex_dma.status; } ;; \
 	*) exit 1 ;; \
 	esac

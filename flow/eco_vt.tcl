@@ -1,16 +1,18 @@
-# Swaps to slower twins of the same footprint, pins and metal, made on the routed database with no
-# timing views loaded, then the database, netlist and layout written. No cell moves and no wire
-# changes. The list comes from flow/hold_vt.tcl in the finishing stage, or from flow/eco_vt.py after a
-# sign-off run.
+# Swaps to Vt twins of the same footprint, pins and metal, made on the routed database with no timing
+# views loaded, then the database, netlist and layout written. No cell moves and no wire changes. The
+# lists come from flow/hold_vt.tcl and flow/setup_vt.tcl in the finishing stage, or from flow/eco_vt.py
+# after a sign-off run.
 set out $::env(FLOW_DIR)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set kit $::env(KIT_DIR)
 read_db $::env(LAYOUT_DIR)/final.odb
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 set block [ord::get_db_block]
-set list [open $::env(VT_LIST) r]
+# VT_LIST names one list or several, made in the order given
 set count 0
-while {[gets $list line] >= 0} {
+foreach list_file $::env(VT_LIST) {
+  set list [open $list_file r]
+  while {[gets $list line] >= 0} {
     if {[string match "#*" $line]} continue
     lassign $line name old new
     set inst [$block findInst $name]
@@ -23,9 +25,10 @@ while {[gets $list line] >= 0} {
     if {$master eq "NULL"} { error "eco_vt: no master $new" }
     $inst swapMaster $master
     incr count
+  }
+  close $list
 }
-close $list
-puts "eco_vt: $count cells taken to a slower twin"
+puts "eco_vt: $count cells taken to their twins"
 write_db $out/final.odb
 write_def $out/final.def
 write_verilog $out/final.v

@@ -53,6 +53,16 @@ report_worst_slack -max >> $reports/final_repair.rpt
 report_worst_slack -min >> $reports/final_repair.rpt
 report_tns -min >> $reports/final_repair.rpt
 
+# setup repair by faster twins
+# Sign-off read setup 5.3 ps worse than these parasitics on the closing layout of the make signoff of
+# commit 85eed34 (+5.2 against +10.5 ps), so paths under 10 ps at SS take faster twins, while hold keeps
+# its 4 ps. flow/eco_vt.tcl makes these swaps after the hold swaps.
+source flow/setup_vt.tcl
+repair_setup_vt 10 4 $reports/final_setup_vt.txt
+report_worst_slack -max >> $reports/final_repair.rpt
+report_worst_slack -min >> $reports/final_repair.rpt
+report_tns -max >> $reports/final_repair.rpt
+
 report_worst_slack -max > $reports/final_wns.rpt
 report_tns -max >> $reports/final_wns.rpt
 report_worst_slack -min >> $reports/final_wns.rpt
