@@ -447,7 +447,7 @@ Each scan chain keeps its flip-flops and is walked again after the tree, with a 
      - 60 ps at TT (limit)
      -
 
-The hold margins are taken from what the flow's estimate overstates the routed slack by at FF, endpoint by endpoint, on the previous layout. After the tree, 95% of the endpoints lost at most 3.9 ps to routing, so the tree stage repairs to 4 ps. The global route stage repairs to 5 ps, which covers 94% of the endpoints. Routing then takes up to 8.5 ps from 1% of them, so the finishing stage repairs hold again on its own extracted parasitics, where the worst hold endpoint at FF matched sign-off's to 0.05 ps. It takes a cell of each path under 4 ps to its slower Vt twin of the same footprint and metal (SLVT to LVT, LVT to RVT), nearest the endpoint first and the launching flip-flop last, and keeps a swap only where setup keeps its slack or 4 ps. No cell moves and no wire changes. The budget is 3,500 hold cells, most on scan steps between regions, against 9,828 on the previous tree. Should the first whole sign-off run on the flow's layout still find a hold miss, ``make signoff`` runs the hold ECO (``make eco-vt``), which makes the same kind of swap on the cells of sign-off's hold paths under 4 ps, and a second whole run judges the layout after it.
+The hold margins are taken from what the flow's estimate overstates the routed slack by at FF, endpoint by endpoint, on the previous layout. After the tree, 95% of the endpoints lost at most 3.9 ps to routing, so the tree stage repairs to 4 ps. The global route stage repairs to 5 ps, which covers 94% of the endpoints. Routing then takes up to 8.5 ps from 1% of them, so the finishing stage repairs hold again on its own extracted parasitics, where the worst hold endpoint at FF matched sign-off's to 0.05 ps. It takes a cell of each path under 4 ps to its slower Vt twin of the same footprint and metal (SLVT to LVT, LVT to RVT), nearest the endpoint first and the launching flip-flop last, and keeps a swap only where setup keeps its slack or 4 ps. No cell moves and no wire changes. Setup is mended the same way after it: sign-off read setup 5.3 ps worse than the finishing stage's parasitics on the closing layout of commit 85eed34, so each path under 10 ps at SS takes cells of its data stages, from the endpoint back, to their faster twin (LVT to SLVT), where hold keeps 4 ps. The budget is 3,500 hold cells, most on scan steps between regions, against 9,828 on the previous tree. Should the first whole sign-off run on the flow's layout still find a hold miss, ``make signoff`` runs the hold ECO (``make eco-vt``), which makes the same kind of swap on the cells of sign-off's hold paths under 4 ps, and a second whole run judges the layout after it.
 
 Budgets
 -------
@@ -477,8 +477,8 @@ Budgets
      - about 21 gate levels, 875 ps
      - port register 50 ps, detect and enable 2 levels, prioritizer 7, set map 6, bypass and arbiter 4, address mux 2, at 35 ps a level, wire 40 ps, hold buffers 50 ps, against 1,155 ps after uncertainty and a 55 ps macro setup, an estimate
    * - Cells
-     - 63,178 at synthesis
-     - about 12,100 a controller and 14,900 for the rest (Size, below), 3,500 hold cells (Clock structure, above) and about 3,000 clock and repair buffers
+     - 59,946 at synthesis
+     - about 11,400 a controller and 14,400 for the rest (Size, below), 3,500 hold cells (Clock structure, above) and about 3,000 clock and repair buffers
    * - Pins
      - 820 north, 820 east, 69 south, 55 west
      - 410 a master
@@ -521,7 +521,7 @@ The bench prints ``FIGURE event_latency_cycles``, the largest latency of an even
 Size
 ~~~~
 
-The planned size is the frozen netlist with ``NUM_TC`` = 4: 63,178 standard cells, all LVT, and the 12 macros (63,190 instances in the synthesis report of run place 4, on the RTL of commit 664681c). The same synthesis also makes a quick mapping of every unit alone, without flattening, and that report gives the split. It counts 86,171 standard cells. The flat netlist has 27% fewer, because it shares logic across unit boundaries and maps it for delay into larger cells. Flip-flops keep their unit's name in the flat netlist, so their count there is exact.
+The planned size is the frozen netlist with ``NUM_TC`` = 4: 59,946 standard cells, all LVT, and the 12 macros (59,958 instances, 8,805 um2 of standard cells, in the synthesis report of the ``make signoff`` build of commit d03527b, on the RTL of commit 664681c). Synthesis keeps registers out of the read ports of small arrays, so that every register keeps its RTL name; the earlier netlist of the same RTL, with such registers merged into read ports, had 63,178 cells and 96 flip-flops without an RTL name. The same synthesis also makes a quick mapping of every unit alone, without flattening, and that report gives the split. It counts 84,352 standard cells. The flat netlist has 29% fewer, because it shares logic across unit boundaries and maps it for delay into larger cells. Flip-flops keep their unit's name in the flat netlist, so their count there is exact. The table is printed by ``python3 scripts/unit_sizes.py build/flow/reports build/flow/synth.v``.
 
 .. list-table::
    :header-rows: 1
@@ -531,49 +531,49 @@ The planned size is the frozen netlist with ``NUM_TC`` = 4: 63,178 standard cell
      - Share
      - Flip-flops in the netlist
    * - transfer controller, each of 4
-     - 16,457 to 16,478
-     - 19.1%
+     - 16,002 to 16,018
+     - 19.0%
      - 2,776
    * - parameter processor
      - 4,488
-     - 5.2%
+     - 5.3%
      - 777
    * - registers
      - 5,434
-     - 6.3%
+     - 6.4%
      - 1,001
    * - channel logic
      - 3,266
-     - 3.8%
+     - 3.9%
      - 257
    * - event queues, 4
      - 4,072
-     - 4.7%
+     - 4.8%
      - 888
    * - completion
      - 1,764
-     - 2.0%
+     - 2.1%
      - 266
    * - ring bridge and node
      - 840
      - 1.0%
      - 206
    * - submission arbiter
-     - 443
+     - 442
      - 0.5%
      - 32
-   * - reset synchronizers and top level
+   * - parameter RAM (four macros), reset synchronizers and top level
      - 14
      - under 0.1%
      - 7
    * - total
-     - 86,171
+     - 84,352
      - 100%
-     - 14,538, and 96 that synthesis left without a name
+     - 14,538
 
-Taken in these shares, each controller holds about 12,100 cells of the netlist and the rest of the block about 14,900. The first estimate of 7,000 a controller and 15,000 for the rest was low on the controllers, whose request entries alone (four read and eight write entries) take 5,543 of those cells in each.
+Taken in these shares, each controller holds about 11,400 cells of the netlist and the rest of the block about 14,400. The first estimate of 7,000 a controller and 15,000 for the rest was low on the controllers, whose request entries alone (four read and eight write entries) took 5,543 of those cells in each in the earlier netlist.
 
-``NUM_TC`` stays at 4, the planned value of the accepted range of 3 to 5. The requirements put masters 0 and 1 on the north edge and 2 and 3 on the east edge and count 12 macros, two FIFO macros for each of four controllers, and the block's bandwidth is four beats a cycle each way. Three controllers would come to about 51,100 cells at synthesis, nearer the requirements' estimate of about 50,000 placed cells, but they would drop a master, two macros and a quarter of the bandwidth. The estimate is therefore exceeded, and the count above is the planned size.
+``NUM_TC`` stays at 4, the planned value of the accepted range of 3 to 5. The requirements put masters 0 and 1 on the north edge and 2 and 3 on the east edge and count 12 macros, two FIFO macros for each of four controllers, and the block's bandwidth is four beats a cycle each way. Three controllers would come to about 48,600 cells at synthesis, nearer the requirements' estimate of about 50,000 placed cells, but they would drop a master, two macros and a quarter of the bandwidth. The estimate is therefore exceeded, and the count above is the planned size.
 
 The closing layout (the ``make signoff`` of commit 85eed34, sign-off run 6) has 71,288 placed cells, without taps and macros: 63,303 of the netlist and its resizing, 3,768 hold cells, 955 copies of clock gates and 708 clock buffers, 1,882 repair buffers, 656 input port buffers and 16 scan output buffers. The second layout had 79,103, with 9,925 hold cells.
 
