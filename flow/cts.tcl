@@ -67,9 +67,12 @@ proc leaf_buffers {net} {
     return $leaves
 }
 
+# The macros are taken in the order of their names, since the order of their database handles, and
+# with it the names of the macro clock nets and the detailed route, changed from one build to the next.
 set record [open $reports/cts_macro_clocks.rpt w]
 set index 0
-foreach macro [lsort -unique [lmap entry $macro_clocks {[lindex $entry 0] getInst}]] {
+set macro_names [lsort -unique [lmap entry $macro_clocks {[[lindex $entry 0] getInst] getName}]]
+foreach macro [lmap name $macro_names {$block findInst $name}] {
     set terms {}
     foreach entry $macro_clocks {
         lassign $entry term net

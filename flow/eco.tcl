@@ -53,6 +53,13 @@ if {$step eq "repair"} {
     set block [ord::get_db_block]
     remove_fillers
 
+    # The finishing stage takes some cells to their RVT twins, whose timing views the kit set-up leaves out.
+    foreach corner {ss ff} tag {SS FF} {
+        foreach group {AO INVBUF OA SIMPLE SEQ} {
+            read_liberty -corner $corner [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_RVT_${tag}_nldm_2*.lib*]] 0]
+        }
+    }
+
     # parasitics
     # The repair reads the parasitics that the finishing stage extracted from this database, or those of
     # a sign-off run in SIGNOFF_PARASITICS. It extracts none itself: extraction rewrites every wire in
@@ -355,6 +362,11 @@ if {$step eq "repair"} {
     source flow/kit.tcl
     source flow/settings.tcl
     set block [ord::get_db_block]
+    foreach corner {ss ff} tag {SS FF} {
+        foreach group {AO INVBUF OA SIMPLE SEQ} {
+            read_liberty -corner $corner [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_RVT_${tag}_nldm_2*.lib*]] 0]
+        }
+    }
 
     # every changed net routed
     set file [open $out/eco_nets.txt]
@@ -398,8 +410,17 @@ if {$step eq "repair"} {
     source flow/clock_report.tcl
     clock_report $reports/eco_clocks.rpt
 
-    # layout and picture
-    exec $::env(PYTHON_EXE) flow/stream.py $kit $platform $out/final.def $out/final.gds >@ stdout 2>@ stderr
+    # layout and picture, with the RVT cells' layouts beside the kit's own flavours
+    set stream_kit $out/stream_kit
+    file delete -force $stream_kit
+    file mkdir $stream_kit/lef $stream_kit/gds
+    foreach file [concat [glob $kit/lef/*.lef] [list $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef]] {
+        file link -symbolic $stream_kit/lef/[file tail $file] [file normalize $file]
+    }
+    foreach file [concat [glob $kit/gds/*.gds] [list $platform/gds/asap7sc7p5t_28_R_220121a.gds]] {
+        file link -symbolic $stream_kit/gds/[file tail $file] [file normalize $file]
+    }
+    exec $::env(PYTHON_EXE) flow/stream.py $stream_kit $platform $out/final.def $out/final.gds >@ stdout 2>@ stderr
     exec -ignorestderr $::env(PYTHON_EXE) scripts/layout_image.py $kit $out/final.def $reports/final_full.png
     exec convert $reports/final_full.png -resize 800x600 PNG8:$reports/final.png
     file delete $reports/final_full.png
