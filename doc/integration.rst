@@ -3,7 +3,7 @@ Murex-DMA integration
 
 Murex-DMA is delivered as one hard block, ``murex_dma``, with ``NUM_TC`` = 4. The SoC places it twice, one instance beside each DSP cluster. Both instances are the same layout and the same views. Each has its own clocks, resets, event and interrupt lines, four AXI4 master ports to its cluster's fabric, and one position on the SoC's register ring. Ports and behaviour are specified in the Murex-DMA interface specification, and the structure in the Murex-DMA plan.
 
-Figures below name the run that gave them. Sign-off run 4 is the whole ``signoff run`` on the layout after the hold ECO (``runs/signoff_run3.rst``). The view comparison is ``scripts/compare_views.tcl`` on the views that ``make views`` built from that layout. Both will be repeated on the closing layout.
+Figures below name the run that gave them. The closing layout is the routed layout of the clean ``make signoff`` of commit 61e617e, and sign-off run 9 is the whole ``signoff run`` with ``--record`` that this ``make signoff`` ran on it. The view comparison is ``scripts/compare_views.tcl`` on the views that ``make views`` built from that layout, and the scan chain lengths are from the scan shift flush of the own checks on its final database. The pin and supply figures are read from that layout's LEF.
 
 Instances
 ---------
@@ -44,15 +44,15 @@ Clocks
    * - ``clk``
      - 1.25 ns, 10 ns
      - 40 ps, 8 ps
-     - 431.9, 320.6, 257.5 ps
-     - 346 to 497 ps
+     - 297.1, 221.5, 178.4 ps
+     - 229 to 338 ps
    * - ``ring_clk``
      - 5 ns, 10 ns
      - 150 ps, 8 ps
-     - 141.7, 104.2, 83.0 ps
-     - 117 to 130 ps
+     - 119.9, 87.8, 69.4 ps
+     - 96 to 115 ps
 
-The port budgets count from the mean clock arrival at the block's registers, so the SoC tree must be balanced to the block's insertion delay. The Liberty models give it for each clock as ``min_clock_tree_path`` and ``max_clock_tree_path``. The mean arrivals are from sign-off run 4, where the port registers lay within 50.3 ps of the mean at SS (limit 62.5 ps), and the clock tree paths are from the SS model.
+The port budgets count from the mean clock arrival at the block's registers, so the SoC tree must be balanced to the block's insertion delay. The Liberty models give it for each clock as ``min_clock_tree_path`` and ``max_clock_tree_path``. The mean arrivals are from sign-off run 9, where the port registers of ``clk`` lay within 35.7 ps of the mean at SS (limit 62.5 ps), and the clock tree paths are from the SS model of the closing layout.
 
 Resets
 ------
@@ -95,7 +95,7 @@ Either reset may be asserted alone at any time. What the ports then show is give
 Port budgets
 ------------
 
-Every input goes to one register at the edge and every output comes from one, except ``arready``, ``awready`` and ``wready``, which drive the load enables of their channel's output registers. The budgets assume that each input is driven by a ``BUFx4`` cell and that each output drives 5 fF. The SoC share below is the external delay that the block's constraints allow, counted from the mean clock arrival at the block's registers. The slacks are the block's margin against those shares in sign-off run 4, setup at SS and hold at FF. An input's slack is taken where its path is the worst one into its register, which holds for 553 of the 564 AXI inputs that are read, and for every other input.
+Every input goes to one register at the edge and every output comes from one, except ``arready``, ``awready`` and ``wready``, which drive the load enables of their channel's output registers. The budgets assume that each input is driven by a ``BUFx4`` cell and that each output drives 5 fF. The SoC share below is the external delay that the block's constraints allow, counted from the mean clock arrival at the block's registers. The slacks are the block's margin against those shares in sign-off run 9, setup at SS and hold at FF. An input's slack is taken where its path is the worst one into its register, which holds at SS setup for 554 of the 564 AXI inputs that are read, at FF hold for 553 of them, and for every other input.
 
 .. list-table:: Functional mode
    :header-rows: 1
@@ -108,47 +108,47 @@ Every input goes to one register at the edge and every output comes from one, ex
    * - ``m<n>_axi_*`` inputs
      - north (masters 0 and 1), east (masters 2 and 3)
      - 500 ps
-     - 187.3 ps
-     - 8.1 ps
+     - 324.4 ps
+     - 4.7 ps
    * - ``m<n>_axi_*`` outputs
      - north, east
      - 560 ps
-     - 167.4 ps
-     - 21.2 ps
+     - 251.2 ps
+     - 33.0 ps
    * - ``evt``
      - south
      - 680 ps
-     - 11.7 ps
-     - 3.8 ps
+     - 41.0 ps
+     - 5.4 ps
    * - ``irq_done``, ``irq_error``
      - south
      - 625 ps
-     - 334.8 ps
-     - 92.0 ps
+     - 379.8 ps
+     - 60.1 ps
    * - ``ring_in_*``
      - west
      - 2.25 ns
-     - 2,140.8 ps
-     - 8.8 ps
+     - 2,166.5 ps
+     - 8.5 ps
    * - ``ring_out_*``
      - west
      - 2.25 ns
-     - 2,404.0 ps
-     - 57.3 ps
+     - 2,419.7 ps
+     - 58.1 ps
    * - ``scan_in``, ``scan_out``
      - west
      - 500 ps, 560 ps
-     - 388.1 ps, 466.5 ps
-     - 11.4 ps, 39.2 ps
+     - 456.6 ps, 497.7 ps
+     - 5.2 ps, 40.9 ps
    * - ``rst_n``, ``ring_rst_n``
      - west
      - 500 ps and 2.25 ns, within a bound of one period of their clock, no hold check
-     - 243.4 ps, 2,555.8 ps
+     - 387.7 ps, 2,576.3 ps
      -
 
-In shift mode every port has 2.5 ns each way against the 10 ns clocks. The smallest setup slack of a port path there was 6,890.8 ps (``ring_in_frame`` at SS), and hold slacks equal the functional ones, since the minimum delays are the same.
+In shift mode every port has 2.5 ns each way against the 10 ns clocks. The smallest setup slack of a port path there was 6,916.4 ps (``ring_in_frame`` at SS), and hold slacks equal the functional ones, since the minimum delays are the same.
 
-``evt`` is the tightest budget: the worst functional setup path of the whole block at SS runs from ``evt[59]``. The inputs have a minimum external delay of 0 and only a few ps of hold margin at FF, so the SoC must hold each input until the mean clock arrival at the block's registers.
+``evt`` is the tightest budget, and the path from ``evt[57]`` is the worst functional setup path of the whole block at TT and FF. At SS one internal path between the event queues is worse (11.1 ps). The inputs have a minimum external delay of 0 and only a few ps of hold margin at FF, so the SoC must hold each input until the mean clock arrival at the block's registers.
 
 The constant outputs (``arlen[7:2]``, ``arsize``, ``arburst``, ``awid``, ``awlen[7:2]``, ``awsize``, ``awburst``) never change outside reset, and the fabric may tie its side instead. Cache, protection and QoS attributes are not driven and are set by the fabric.
 
@@ -206,7 +206,7 @@ The block uses M1 to M7 for signals and M8 and M9 for power. The SoC routes no s
 
 The SoC grid must meet the block on these 16 M9 straps, either by M9 straps of its own at the same x positions and widths, which continue the block's mesh, or from the pad layer above. The LEF obstructs M8 and M9 over the whole die apart from the pin shapes, so no other M8 or M9 of the SoC may cross the block. The block's M8 straps are internal and not pins.
 
-Each rail may drop 3% of the supply from the SoC's source to the worst cell, and the levels share it. In sign-off run 4 the block's own static drop, fed ideally at its M9 pins at the typical corner's 0.7 V, was 1.66% (11.6 mV) on ``VSS`` and 1.53% (10.7 mV) on ``VDD``, both at a FIFO macro of controller 1. That leaves 1.34% on ``VSS`` and 1.47% on ``VDD`` (9.4 mV and 10.3 mV at 0.7 V) for the SoC grid up to the block's pins. The block's drop assumes 2 mW in each of its 12 SRAM macros, so it is an estimate.
+Each rail may drop 3% of the supply from the SoC's source to the worst cell, and the levels share it. In sign-off run 9 the block's own static drop, fed ideally at its M9 pins at the typical corner's 0.7 V, was 1.65% (11.5 mV) on ``VSS`` and 1.52% (10.7 mV) on ``VDD``, both at a FIFO macro of controller 1. That leaves 1.35% on ``VSS`` and 1.47% on ``VDD`` (9.4 mV and 10.3 mV at 0.7 V) for the SoC grid up to the block's pins. The block's drop assumes 2 mW in each of its 12 SRAM macros, so it is an estimate.
 
 Register ring
 -------------
@@ -223,18 +223,18 @@ A direct connection between the two instances is timed as below from the flat vi
      - Receiving block
      - Left for the wire and the ``ring_clk`` skew
    * - setup, SS
-     - clock to ``ring_out_*`` at most 302.6 ps
-     - setup at ``ring_in_*`` at most 308.1 ps
-     - 4,239 ps of the 5 ns period less 150 ps uncertainty
+     - clock to ``ring_out_*`` at most 294.5 ps
+     - setup at ``ring_in_*`` at most 303.6 ps
+     - 4,251 ps of the 5 ns period less 150 ps uncertainty
    * - hold, FF
-     - clock to ``ring_out_*`` at least 144.8 ps
-     - hold at ``ring_in_*`` at most 60.8 ps
-     - 76 ps after 8 ps uncertainty, with the receiver's clock later than the sender's
+     - clock to ``ring_out_*`` at least 132.2 ps
+     - hold at ``ring_in_*`` at most 48.4 ps
+     - 75 ps after 8 ps uncertainty, with the receiver's clock later than the sender's
 
 Scan
 ----
 
-There are 16 scan chains, with ``scan_in[i]`` and ``scan_out[i]`` as the ends of chain i. Chains 0 to 14 hold the ``clk`` domain and chain 15 the ``ring_clk`` domain, so no chain crosses clocks. In shift mode ``scan_en`` is high, every clock gate is open, both clocks run at 10 ns and every scan port has 2.5 ns each way. Every flip-flop drives its QN output into the chain, so a chain with an odd number of flip-flops delivers each bit inverted. The lengths below are from the scan shift flush of the own checks (``make scan-flush``) on the netlist after the hold ECO, which passed on all 16 chains and 14,634 flip-flops.
+There are 16 scan chains, with ``scan_in[i]`` and ``scan_out[i]`` as the ends of chain i. Chains 0 to 14 hold the ``clk`` domain and chain 15 the ``ring_clk`` domain, so no chain crosses clocks. In shift mode ``scan_en`` is high, every clock gate is open, both clocks run at 10 ns and every scan port has 2.5 ns each way. Every flip-flop drives its QN output into the chain, so a chain with an odd number of flip-flops delivers each bit inverted. The lengths below are from the scan shift flush of the own checks (``make scan-flush``) on the closing layout, which passed on all 16 chains and 14,538 flip-flops.
 
 .. list-table::
    :header-rows: 1
@@ -243,25 +243,25 @@ There are 16 scan chains, with ``scan_in[i]`` and ``scan_out[i]`` as the ends of
      - Clock
      - Flip-flops
      - ``scan_out`` against ``scan_in``
-   * - 0, 3, 7, 11
+   * - 0, 1, 3, 4, 6, 7, 9, 10, 12, 13
      - ``clk``
-     - 967 each
+     - 961 each
      - inverted
-   * - 1, 2, 4, 5, 6, 8, 9, 10, 12, 13, 14
+   * - 2, 5, 8, 11, 14
      - ``clk``
-     - 968 each
+     - 962 each
      - same polarity
    * - 15
      - ``ring_clk``
      - 118
      - same polarity
 
-The scan outputs have no buffer of their own: each is the net of its chain's last flip-flop, which also feeds logic. This is the one open item of sign-off (``signoff/pending``).
+Each scan output has a buffer of its own (``BUFx2``) between the port and the net of its chain's last flip-flop, which also feeds logic.
 
 Hand-off views
 --------------
 
-``make views`` builds the views of a layout into its ``views`` folder. The layout is ``LAYOUT_DIR``, by default the closing layout in ``build/flow``. The layout after the hold ECO is built with ``make views LAYOUT_DIR=build/flow/eco_vt``. Each corner's Liberty and parasitics are written in an OpenROAD session of their own, with only that corner loaded.
+``make views`` builds the views of a layout into its ``views`` folder. The layout is ``LAYOUT_DIR``, by default the closing layout in ``build/flow``. A layout after the hold ECO is built with ``make views LAYOUT_DIR=build/flow/eco_vt``. Each corner's Liberty and parasitics are written in an OpenROAD session of their own, with only that corner loaded.
 
 .. list-table::
    :header-rows: 1
@@ -291,14 +291,14 @@ Hand-off views
      - ``murex_dma.pins``
      - the pin script's input
 
-The LEF and the three Liberty models are released in the repository's ``views`` folder. Each starts with a comment line that names ``make views``, which generates it, and ``make views-release``, which copies a fresh build there. The sign-off check ``rebuilt`` requires the released files to equal those of the layout that it signs off (the LEF exactly, the Liberty within 1% or 0.5 ps). The released files now come from the layout after the hold ECO. Before the release run they are made again from the closing layout, with ``make views-release`` and ``signoff run`` given the same layout (``LAYOUT_DIR`` and ``-D layout``).
+The LEF and the three Liberty models are released in the repository's ``views`` folder. Each starts with a comment line that names ``make views``, which generates it, and ``make views-release``, which copies a fresh build there. The sign-off check ``rebuilt`` requires the released files to equal those of the layout that it signs off (the LEF exactly, the Liberty within 1% or 0.5 ps). The released files are those that ``make views`` built from the closing layout. The ``rebuilt`` check of sign-off run 9 ran before that release and compared the files released earlier, which came from a build whose detailed route differed. It found the LEF equal to the closing layout's and failed on the three models, in which 1,446 (SS), 1,293 (TT) and 1,182 (FF) entries differed. Sign-off run 9 therefore gives no ``rebuilt`` result for the released models. A later layout is released with ``make views-release`` and ``signoff run`` given the same layout (``LAYOUT_DIR`` and ``-D layout``).
 
 Liberty models
 ~~~~~~~~~~~~~~
 
 Each model is written by OpenSTA's ``write_timing_model`` from the functional constraints without ``set_driving_cell``, on the extracted parasitics of its own corner. It has every port and the supply pins, ``clk`` and ``ring_clk`` as clocks with their clock tree paths, setup and hold arcs of the port registers on 655 inputs (no hold arc on the two resets, which have none in the constraints), and clock-to-output arcs on 950 outputs. It has no arcs for ``scan_en``, which both modes hold constant, for ``rlast`` and ``bid``, which are not read, and for the 136 constant outputs. No port path passes an SRAM macro, so the port arcs do not rest on the typical-only macro views.
 
-The functional models serve the shift mode as well. A model written from the shift constraints had the same arcs within 0.001 ps at SS, because ``scan_en`` is constant in both modes and every port path runs through the same registers and clock gates. The flat shift-mode timing of the scan ports agrees with the functional model as closely as the functional ports do (below).
+The functional models serve the shift mode as well, because ``scan_en`` is constant in both modes and every port path runs through the same registers and clock gates. No model was written from the shift constraints for the closing layout, and no figure of such a model is given here. The flat shift-mode timing of the scan ports agrees with the functional model as closely as the functional ports do (below).
 
 The comparison with flat timing of the same views at the same corner and mode showed two differences. The model's input arcs equal the flat figures exactly when neither side is derated, but ``write_timing_model`` sets the derates aside, so the models carry no on-chip variation, and a derate that the SoC applies to the instance does not reach setup and hold arcs. Each output has one table, of its latest path, and its pin carries the capacitance of the block's internal net, which the table counts again. The model's clock-to-output is therefore later than the flat one, so it is pessimistic for setup at the receiving register and optimistic for its hold.
 
@@ -311,35 +311,35 @@ The comparison with flat timing of the same views at the same corner and mode sh
      - Hold, SS
      - Hold, FF
    * - ``m0_axi_arready`` (AR)
-     - -28.9
-     - -14.5
-     - -35.3
-     - -17.5
+     - -25.0
+     - -17.1
+     - -18.9
+     - -8.4
    * - ``m0_axi_wready`` (W)
-     - -28.9
-     - -17.7
-     - -32.4
-     - -15.9
-   * - ``m0_axi_rvalid``, ``rdata[0]``, ``rdata[127]`` (R)
-     - -35.1 to -26.7
-     - -22.7 to -17.8
-     - -35.9 to -35.0
-     - -18.0 to -17.2
-   * - ``evt[0]``, ``evt[63]``
-     - -37.7 to -34.3
-     - -24.1 to -22.3
-     - -37.4 to -36.7
+     - -26.5
      - -18.5
+     - -19.9
+     - -8.8
+   * - ``m0_axi_rvalid``, ``rdata[0]``, ``rdata[127]`` (R)
+     - -23.4 to -17.4
+     - -16.3 to -13.3
+     - -21.0 to -16.3
+     - -9.8 to -7.6
+   * - ``evt[0]``, ``evt[63]``
+     - -33.9 to -28.7
+     - -22.3 to -19.3
+     - -21.2 to -17.3
+     - -9.5 to -8.2
    * - ``ring_in_data[0]``, ``ring_in_frame``
-     - -22.7 to -19.8
-     - -13.4 to -12.3
-     - -14.5 to -14.0
-     - -6.9 to -6.8
+     - -22.1 to -18.7
+     - -12.7 to -11.4
+     - -11.2 to -11.1
+     - -5.6 to -5.3
    * - ``scan_in[0]``, ``scan_in[15]`` (shift)
-     - -26.4 to -7.2
-     - -18.2 to -5.5
-     - -35.0 to -17.2
-     - -17.6 to -8.9
+     - -18.0 to -8.6
+     - not run
+     - -17.0 to -15.7
+     - not run
 
 .. list-table:: Model less flat clock-to-output, sign-off conditions, ps
    :header-rows: 1
@@ -350,41 +350,41 @@ The comparison with flat timing of the same views at the same corner and mode sh
      - Earliest, SS
      - Earliest, FF
    * - ``m0_axi_arvalid``, ``araddr[39]`` (AR)
-     - +6.5 to +20.0
-     - +5.7 to +12.0
-     - +28.4 to +37.4
-     - +16.6 to +21.4
+     - +12.7 to +25.7
+     - +8.7 to +15.1
+     - +30.4 to +41.6
+     - +18.2 to +24.2
    * - ``m0_axi_wvalid``, ``wdata[0]``, ``wdata[127]`` (W)
-     - +5.5 to +41.4
-     - +5.1 to +21.5
-     - +28.2 to +59.5
-     - +16.7 to +30.4
+     - +11.4 to +29.5
+     - +8.2 to +16.7
+     - +27.3 to +40.5
+     - +16.8 to +23.4
    * - ``m0_axi_rready`` (R)
-     - +19.4
-     - +12.9
-     - +43.6
-     - +24.6
+     - +29.8
+     - +16.5
+     - +46.0
+     - +26.2
    * - ``irq_done[0]``, ``irq_error``
-     - +4.3 to +33.9
-     - +4.3 to +20.0
-     - +16.3 to +44.3
-     - +10.6 to +24.6
+     - +11.3 to +40.8
+     - +8.2 to +23.4
+     - +24.9 to +51.2
+     - +15.5 to +28.6
    * - ``ring_out_data[0]``, ``ring_out_frame``
-     - +4.9 to +23.4
-     - +3.2 to +12.0
-     - +9.7 to +25.0
-     - +6.1 to +13.7
+     - +7.8 to +22.1
+     - +4.1 to +11.1
+     - +13.6 to +23.2
+     - +7.8 to +12.6
    * - ``scan_out[0]``, ``scan_out[15]`` (shift)
-     - +18.5 to +20.1
-     - +9.2 to +11.8
-     - +20.1 to +30.1
-     - +11.4 to +18.3
+     - +10.2 to +12.9
+     - not run
+     - +17.8 to +27.2
+     - not run
 
-Without drivers and derates the input arcs agree within 0.05 ps at SS, TT and FF, and the model's clock-to-output is 6 to 47 ps later than flat for the latest path and 9 to 69 ps for the earliest. The SoC should therefore time the paths to and from the block's ports flat, with each instance's netlist and SPEF, or add the figures above as margin: 38 ps to the setup and hold requirements of the inputs and 60 ps to the hold of paths from the outputs at SS (25 ps and 31 ps at FF). The figures hold for the ports compared, and others may differ somewhat.
+Without drivers and derates the input arcs agree within 0.05 ps at SS, TT and FF, and the model's clock-to-output is 6 to 41 ps later than flat for the latest path and 10 to 56 ps for the earliest. The shift mode was compared at SS only. The SoC should therefore time the paths to and from the block's ports flat, with each instance's netlist and SPEF, or add the figures above as margin: 34 ps to the setup and hold requirements of the inputs and 52 ps to the hold of paths from the outputs at SS (23 ps and 29 ps at FF). The figures hold for the ports compared, and others may differ somewhat.
 
 The comparison is run after ``make views`` with ``sta -no_init -exit scripts/compare_views.tcl`` and ``LAYOUT_DIR``, ``VIEW_CORNER``, ``VIEW_MODE``, ``KIT_DIR`` and ``FLOW_HOME`` set. At the SoC's sign-off the block is named under ``[[macro]]`` with the released LEF, the GDS and the three models by corner (``signoff help levels``).
 
 Estimates
 ---------
 
-These figures rest on the typical-only SRAM views, which carry a 10% derate, or on assumed figures, and are estimates: the block's static IR drop (2 mW assumed for each SRAM macro), its power (57.7 mW at TT on the workload run, 48.3 mW of it in the macros), and every internal timing figure of a path to or from an SRAM pin, among them the hold margin at FF (+0.25 ps, with the next two endpoints at bank write-data pins). The port budgets, the port arcs of the Liberty models, the clock arrivals and the ring and scan figures do not depend on them.
+These figures rest on the typical-only SRAM views, which carry a 10% derate, or on assumed figures, and are estimates: the block's static IR drop (2 mW assumed for each SRAM macro), its power (57.4 mW at TT on the workload run, 48.3 mW of it in the macros), and every internal timing figure of a path to or from an SRAM pin, among them the hold margin of those paths at FF (+4.2 ps, at an address pin of parameter RAM bank 0). The block's worst hold margin at FF (+4.0 ps, on a scan path between two flip-flops) does not touch a macro. The power and hold figures are from sign-off run 9. The port budgets, the port arcs of the Liberty models, the clock arrivals and the ring and scan figures do not depend on them.
