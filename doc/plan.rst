@@ -575,7 +575,7 @@ Taken in these shares, each controller holds about 11,400 cells of the netlist a
 
 ``NUM_TC`` stays at 4, the planned value of the accepted range of 3 to 5. The requirements put masters 0 and 1 on the north edge and 2 and 3 on the east edge and count 12 macros, two FIFO macros for each of four controllers, and the block's bandwidth is four beats a cycle each way. Three controllers would come to about 48,600 cells at synthesis, nearer the requirements' estimate of about 50,000 placed cells, but they would drop a master, two macros and a quarter of the bandwidth. The estimate is therefore exceeded, and the count above is the planned size.
 
-The closing layout (the ``make signoff`` of commit 85eed34, sign-off run 6) has 71,288 placed cells, without taps and macros: 63,303 of the netlist and its resizing, 3,768 hold cells, 955 copies of clock gates and 708 clock buffers, 1,882 repair buffers, 656 input port buffers and 16 scan output buffers. The second layout had 79,103, with 9,925 hold cells.
+The closing layout (the ``make signoff`` of commit 61e617e, sign-off run 9) has 67,950 placed cells, without taps, fill and macros: 59,735 of the netlist and its resizing, 3,632 hold cells, 989 copies of clock gates and 754 clock buffers, 2,168 repair buffers, 656 input port buffers and 16 scan output buffers (``scripts/cell_census.tcl``). The second layout had 79,103, with 9,925 hold cells.
 
 Models
 ------
