@@ -1,7 +1,7 @@
 Murex-DMA design review
 =======================
 
-The plan was reviewed against the requirements by working concrete cases through it: budgets recomputed, area and pins against the floorplan, clocks, resets and the design's own hazards. The table keeps every fault found, with its failing case, the fix that the plan and the interface specification now carry, and the test or run that covers it. Bench runs are named by their ``+test=`` argument. Cases P1 to P3 come from a second reading of the plan, cases M1 to M3 from the models, and cases D1 to D4 from the reset and floorplan derivations. Cases L1 to L4 come from a reading of the second layout's run records, scripts and pictures, and case L5 from the RTL comparison run again on the closing layout.
+The plan was reviewed against the requirements by working concrete cases through it: budgets recomputed, area and pins against the floorplan, clocks, resets and the design's own hazards. The table keeps every fault found, with its failing case, the fix that the plan and the interface specification now carry, and the test or run that covers it. Bench runs are named by their ``+test=`` argument. Cases P1 to P3 come from a second reading of the plan, cases M1 to M3 from the models, and cases D1 to D4 from the reset and floorplan derivations. Cases L1 to L4 come from a reading of the second layout's run records, scripts and pictures, case L5 from the RTL comparison run again on the closing layout, and case L6 from the two closing builds.
 
 .. list-table::
    :header-rows: 1
@@ -151,12 +151,17 @@ The plan was reviewed against the requirements by working concrete cases through
      - Hold at FF closed at +0.25 ps only after a hold ECO chosen from the previous sign-off run's reports, so ``make signoff`` always ran sign-off twice.
      - moderate
      - The flow repairs hold with margins measured on the previous layout (4 ps after the tree, 5 ps after global routing), and the finishing stage mends what routing takes beyond that on its own extracted parasitics, by slower Vt twins of the same footprint and metal, to 4 ps. ``make signoff`` runs the hold ECO and a second whole run only if the first run on the flow's own layout misses hold (``scripts/hold_missed.py``).
-     - the finishing stage of commit bf19d05 (128 cells taken to a slower twin, hold at FF -1.01 to +4.01 ps on the flow's parasitics) and sign-off run 9 on that layout
+     - the finishing stage of the closing build (127 cells taken to a slower twin, hold at FF -1.90 to +4.01 ps on the flow's parasitics), and sign-off run 9 on that layout, which met hold at every corner at its first run (+4.0 ps at FF), so ``make signoff`` ran no hold ECO
    * - L5
      - Sign-off's ``rtl`` check found no partner for about 410 RTL registers on some databases of one synthesized netlist, and the fault was put down to the check. The synthesized netlist held 96 flip-flops with generated names: Yosys had merged RTL registers into the read ports of small arrays, and the memory mapper rebuilt them under new names.
      - moderate
      - Synthesis keeps registers out of memory read ports (``-nordff``), so every register keeps its RTL name. The netlist lost 96 flip-flops and 3,244 cells.
-     - ``rtl`` on the floorplan and placed databases of the new netlist, and sign-off run 9 (the RTL comparison record)
+     - ``rtl`` on the floorplan and placed databases of the new netlist passes (the RTL comparison record). On the final netlist of the closing layout it passes (sign-off run 9), while on the development layout of the same netlist, whose route differed in detail, it failed with 362 RTL registers without a partner, most of them registers that synthesis merged across units. The cause of that failure is not found
+   * - L6
+     - Two clean builds of the same scripts gave detailed routes that differ, so the released views of one build differed from those of the next by up to 36 ps on a clock-to-output arc and sign-off's ``rebuilt`` check failed. The tree stage numbered the SRAM macro clock nets in the order of the macros' database handles, which changed between builds, and the router takes nets in the order of their names.
+     - moderate
+     - The tree stage takes the macros in the order of their names (commit f5bd917), and the views are released from the closing layout.
+     - sign-off run 9 (``rebuilt`` failed) and the two closing builds (``runs/signoff_run9.rst``); no build of f5bd917 yet
 
 Bench runs named above
 ----------------------

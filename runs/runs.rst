@@ -7,7 +7,7 @@ The RTL and script columns give the commit that each run was built from. Where a
 
 Place 1 and place 2 ran on the RTL of a7ae685. Synthesis of that RTL gives their 69,440 cells with the synthesis script of a7ae685 and their 63,479 cells with that of 2ae2fd7, while the RTL of b2d7f06 gives 63,381. The RTL of place 4 was committed in 664681c eleven minutes after the run began, and synthesis of 664681c with the script of 2ae2fd7 reproduces its netlist byte for byte. Every later run starts from that netlist, so all of them are on 664681c, the frozen RTL.
 
-``make pictures`` draws the placed cells by unit and the global-route congestion of a database (``PICTURE_DB``, by default ``build/flow/grt.odb``) into ``build/pictures``. A routed layout's pictures are kept here as ``units_RUN.png`` and ``congestion_RUN.png`` under the name of its row (``units_route2.png``), and the closing layout's pictures will be copied here in the same way.
+``make pictures`` draws the placed cells by unit and the global-route congestion of a database (``PICTURE_DB``, by default ``build/flow/grt.odb``) into ``build/pictures``. A routed layout's pictures are kept here as ``units_RUN.png`` and ``congestion_RUN.png`` under the name of its row (``units_route2.png``), and the closing layout's as ``units_closing.png`` and ``congestion_closing.png``. Those two were drawn from the global route of the first closing build, whose placed database is byte for byte that of the closing build, and whose tree and global route differ from it only in the numbering of the 12 macro clock nets (:doc:`signoff_run9`). ``final_closing.png`` is the closing build's routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -254,3 +254,47 @@ Place 1 and place 2 ran on the RTL of a7ae685. Synthesis of that RTL gives their
      - 0 (router), clean (deck)
      - 11,226
      - :doc:`signoff_run6`
+   * - first closing build
+     - 664681c
+     - d03527b, clean checkout, ``make signoff``; finishing stage again with 9381668
+     - views; the sign-off step stopped at once (``--release`` with ``--record``), a development run on 4 cores failed ``rtl`` only
+     - +10.3 (development run)
+     - 0
+     - +4.0 (development run)
+     - 0
+     - 0 (router), clean (deck)
+     - 10,989
+     - :doc:`signoff_run9`
+   * - closing build (sign-off 9)
+     - 664681c
+     - 61e617e, clean checkout, ``make signoff``
+     - whole recorded sign-off run on the flow's layout, SIGNOFF FAIL (``rebuilt`` alone)
+     - +11.1
+     - 0
+     - +4.0
+     - 0
+     - 0 (router), clean (deck, 51 of 252 windows)
+     - 10,989
+     - :doc:`signoff_run9`
+   * - sign-off 10
+     - 664681c
+     - 61e617e, same build
+     - whole sign-off run with the release bars, on the views released before run 9; ``rebuilt`` failed, not finished when recorded
+     - not finished
+     - not finished
+     - not finished
+     - 0
+     - not finished
+     - 10,989
+     - :doc:`signoff_run9`
+   * - sign-off 11
+     - 664681c
+     - 9234494 (views released from the closing layout), the closing build's layout
+     - whole sign-off run with the release bars, SIGNOFF PASS
+     - +11.1
+     - 0
+     - +4.0
+     - 0
+     - 0 (router), clean (deck, 51 of 252 windows)
+     - 10,989
+     - :doc:`signoff_run9`

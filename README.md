@@ -6,65 +6,69 @@ Murex-DMA is the event-triggered parameter-set DMA controller of a baseband DSP 
 
 ## Targets and results
 
-The figures come from `make signoff` on a clean checkout of commit 85eed34 (an empty `build/`, 14 threads for the back end, 8 cores for sign-off): sign-off run 6 on the flow's own layout, and the hold ECO with the two runs that followed it (`runs/signoff_run6.rst`). The layout is the one that route 3 made from the same scripts (`runs/route_third_pass.rst`), with the clock structure of `runs/clock_structure.rst`. Every timing and power figure that involves an SRAM macro rests on the typical-only macro views with a 10% derate, so it is an estimate. The block is not signed off: sign-off's `rtl` check stands open in `signoff/pending` as a tool fault, with `make rtl-cosim` in its place, and the `make signoff` of commit 85eed34 ended on two hold misses of 0.5 ps that its hold ECO could not take; the ECO of commit 10e8172 took them on the same build (run 8).
+This is release 1.0 (`doc/release.rst`). Its figures come from `make signoff` on a clean checkout of commit 61e617e (an empty `build/`, 14 threads for the back end, 8 cores for sign-off), recorded in `runs/signoff_run9.rst`: sign-off run 9 on the flow's own layout, recorded in `runs/signoff.csv`, and the own checks on that layout. Every timing and power figure that involves an SRAM macro rests on the typical-only macro views with a 10% derate, so it is an estimate.
+
+**No clean build is signed off.** Sign-off run 9 ended with SIGNOFF FAIL: 28 checks passed, and the `rebuilt` check found the released Liberty models different from those of the closing layout (1,182 to 1,446 entries, the LEF equal), because they had been built from an earlier build whose detailed route differed. The views were then released from the closing layout (commit 9234494), and sign-off run 11 judged the same layout with them under the release bars: **SIGNOFF PASS**, 30 checks passed, its figures equal to the record of run 9. That run is not a clean build of the release commit (Status, below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Transfer controller throughput | at least 0.95 beats a cycle | 1.000 | sign-off run 6, bench `test=workload` |
-| Event to request latency | at most 7 cycles | 6 | sign-off run 6, bench `test=latency` |
-| Submission interval | at most 2.0 cycles | 2.000 | sign-off run 6, bench `test=latency` |
-| Set read to write-back | at most 4 cycles | 3 on every set access | sign-off run 6, every bench run |
-| Coverage | 90% of lines and branches | 99.0% and 98.8% | sign-off run 6 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | sign-off run 6 |
-| Setup at SS, 1.25 ns | 0 | +5.2 ps (functional), +1.08 ns (shift) | sign-off run 8 |
-| Hold at SS, TT and FF | 0 | +9.0, +5.2 and +0.4 ps, both modes; -2.0 ps at FF on 4 endpoints on the flow's layout (run 6) | sign-off runs 6 and 8 |
-| Clock-pin slew, port register skew | 60 ps at TT, 62.5 ps | 47.1 ps, 32.4 ps | sign-off run 8 |
-| Clock insertion and skew at SS | plan: 320 ps, 70 ps | 289.9 ps, 62.2 ps (446 and 106 ps on the previous tree) | sign-off run 8 |
-| Hold cells | plan: 3,500 | 3,768 (9,925 on the previous layout) | the flow of `make signoff`, `runs/signoff_run6.rst` |
-| Outline | 174.64 x 130.98 um die, 22,875 um2 at most | 174.64 x 130.98 um (22,874 um2), 56.0% at synthesis, 66.5% routed | sign-off run 8 |
-| Cells | about 50,000 | 71,288 placed (63,178 synthesized) | sign-off run 8 |
-| SRAM macros, no withdrawn shape | 12 | 4 `fakeram7_128x64`, 8 `fakeregfile_64x64`, no withdrawn shape in the final netlist | `make withdrawn` |
-| SLVT share | at most 32% | 0.16% (116 SLVT, 5 RVT of the hold ECO) | `make vt-mix` on the final netlist |
-| Static IR drop | at most 3% per rail, 2 mW a macro | 1.65% (11.5 mV) | sign-off run 8 |
-| Routing, DRC, LVS | clean | 0 router markers, kit deck clean, LVS clean | sign-off run 8 |
-| RTL against the final netlist | equal | sign-off `rtl` open (tool fault, `signoff/pending`); `equiv` proves the final netlist equal to the synthesized one; RTL and final netlist agree in lockstep under all 12 bench runs | sign-off run 8, `make rtl-cosim` |
-| Ports | each input and output buffered | 656 inputs and 16 scan outputs buffered | sign-off run 8 |
-| Scan shift, 16 chains | every chain flushes | pass, 16 chains, 14,634 flip-flops, on the final netlists of runs 7 and 8 | `make scan-flush` |
-| Four-state reset | no control output unknown | pass on the synthesized netlist and the final netlists of runs 7 and 8 | `make reset-xsim` |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, `rtl` open as a tool fault; not signed off | sign-off run 8 |
+| Transfer controller throughput | at least 0.95 beats a cycle | 1.000 | sign-off run 9, bench `test=workload` |
+| Event to request latency | at most 7 cycles | 6 | sign-off run 9, bench `test=latency` |
+| Submission interval | at most 2.0 cycles | 2.000 | sign-off run 9, bench `test=latency` |
+| Set read to write-back | at most 4 cycles | 3 on every set access | sign-off run 9, every bench run |
+| Coverage | 90% of lines and branches | 99.0% and 98.8% | sign-off run 9 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | sign-off run 9 |
+| Setup at SS, 1.25 ns | 0 | +11.1 ps (functional), +1.07 ns (shift) | sign-off run 9 |
+| Hold at SS, TT and FF | 0 | +13.8, +8.3 and +4.0 ps, both modes | sign-off run 9 |
+| Clock-pin slew, port register skew | 60 ps at TT, 62.5 ps | 55.7 ps, 35.8 ps | sign-off run 9 |
+| Clock insertion and skew at SS | plan: 320 ps, 70 ps | mean 297.1 ps, registers from 261.3 to 347.0 ps, gated-to-free gap 1.5 ps | the project's clock report of the flow's layout |
+| Hold cells | plan: 3,500 | 3,632 (9,925 on the second layout) | cell census of the flow's layout |
+| Outline | 174.64 x 130.98 um die, 22,875 um2 at most | 174.64 x 130.98 um (22,874 um2), 55.0% at synthesis, 65.4% placed | sign-off run 9, floorplan check |
+| Cells | about 50,000 | 67,950 placed (59,946 synthesized) | cell census of the flow's layout |
+| SRAM macros, no withdrawn shape | 12 | 4 `fakeram7_128x64`, 8 `fakeregfile_64x64`, no withdrawn shape in the final netlist | own checks |
+| SLVT share | at most 32% | 0.15% (102 SLVT, 127 RVT of the hold swaps) | own checks (Vt mix) |
+| Static IR drop | at most 3% per rail, 2 mW a macro | 1.65% (11.5 mV) on VSS, 1.52% on VDD | sign-off run 9 |
+| Routing, DRC, LVS | clean | 0 router markers and 0 opens; kit deck clean on the 51 of 252 windows that it sampled; LVS by tracing, clean | sign-off run 9 |
+| RTL against the final netlist | equal | pass (`rtl`); `equiv` proves the final netlist equal to the synthesized one; on the development layout of the same netlist `rtl` failed (below) | sign-off run 9 |
+| Released views equal a fresh build | equal | fail in run 9 (views of an earlier build); pass in run 11 with the views released from the closing layout | sign-off runs 9 and 11 |
+| Ports | each input and output buffered | 656 inputs and 16 scan outputs buffered | sign-off run 9 |
+| Scan shift, 16 chains | every chain flushes | pass, 16 chains, 14,538 flip-flops | own checks (scan flush) |
+| Four-state reset | no control output unknown | pass on the synthesized and the final netlist | own checks (four-state reset) |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL in run 9 (`rebuilt` alone); SIGNOFF PASS in run 11 with the release bars on the same layout and the re-released views, which is no clean build | sign-off runs 9 and 11 |
 
 ## Status
 
-Closed: the specification, plan, rebank note and review table (`doc/`), the full-size RTL, the bench with its figures met, the Murphi models (`make model`), and the flow from RTL to GDS with a designed floorplan, power grid, scan and clock structure. The clock structure copies each clock gate by region and puts every register two cells below the tree's leaves: the mean insertion fell from 446 to 290 ps at SS and the hold cells from 9,925 to 3,768, and routing now takes 43 minutes and 28 GB. The scan outputs have buffers of their own. Hold is repaired in the flow with margins measured on the previous layout; where the first run still misses hold, `make signoff` runs the hold ECO (`make eco-vt`) and a second whole run.
+Closed: the specification, plan, rebank note and review table (`doc/`), the full-size RTL, the bench with its figures met, the Murphi models (`make model`), and the flow from RTL to GDS with a designed floorplan, power grid, scan and clock structure. The clock structure copies each clock gate by region and puts every register two cells below the tree's leaves: the mean insertion is 297 ps at SS and the hold cells number 3,632, against 446 ps and 9,925 on the second layout. The scan outputs have buffers of their own. Hold and setup are closed in the flow, last by Vt twins of the same footprint on the finishing stage's parasitics, and `make signoff` runs the hold ECO (`make eco-vt`) and a second recorded run only where the first run misses hold, which it did not. The routing ECO (`make eco`) works on a routed layout, strip by strip (`runs/eco_routing.rst`).
 
 Open:
-- Sign-off's `rtl` check, listed in `signoff/pending` as a tool fault: it finds no partner for about 410 registers that synthesis merged and reports the registers behind them as different, on netlists of one synthesized design that differ only in buffering and clock cells (it passed on the second layout, and fails on that layout's own placed database). `equiv` and `gatesim` pass, and `make rtl-cosim` stands in.
-- The `make signoff` of commit 85eed34 ended with SIGNOFF FAIL: its hold ECO left two scan steps with 0.5 ps of hold miss at FF, which have no cell between the flip-flops. Commit 10e8172 lets the ECO take the launching flip-flop; its ECO and second run on the same build gave SIGNOFF OPEN with only `rtl` open (run 8), but no clean `make signoff` of that commit was run.
-- The routing ECO (`make eco`) does not work yet: its detailed route on the routed database reached over a million router markers in its first iteration (`runs/signoff_run2.rst`), and the cause is not recorded yet.
-- Release 1.0 is not made: no `signoff run --release` was run. The released views in `views/` are those of run 8's layout, held by `[[rebuilt]]`, and the integration and release notes (`doc/integration.rst`, `doc/release.rst`) still carry the figures of sign-off run 4 on the previous layout.
-- The hold cells (3,768) exceed the plan's budget of 3,500, and the flow's own layout still misses hold at FF by up to 2 ps on a few endpoints, which the hold ECO mends.
+- No clean build is signed off. Sign-off run 9 of the closing build failed the `rebuilt` check alone. Two clean builds of the same scripts gave detailed routes that differ, because the tree stage numbered the SRAM macro clock nets in the order of the macros' database handles, which changed between builds, and the router takes nets in name order. Commit f5bd917 takes the macros in name order, and the views are now released from the closing layout. Sign-off run 11 on the closing layout with those views passed under the release bars. Sign-off run 10, the release run of the clean build itself, compared the old views and failed `rebuilt` like run 9 (it had not finished when these figures were written). A clean build of f5bd917 gives a route that differs from the closing layout's, so its views must be released from it once and a second clean build must then show them equal. `signoff/pending` is empty, since nothing fails on the closing layout with the released views.
+- On the development layout of the first closing build (the same netlist, with a route that differed in detail) sign-off's `rtl` check failed: 362 RTL registers without a partner, most of them registers that synthesis merged across units (such as `completion.done_code` into the writers' `done_code` registers), and the counters and pointers that read them. It passed on the closing layout. Its result depends on the layout, and the cause is not found.
+- The routing ECO (`make eco`) is shown on the second route's layout and on the closing layout (`runs/eco_routing.rst`), but no sign-off run has judged a layout that it made.
+- Hold cells number 3,632, above the plan's 3,500 and the aim of fewer than 3,000 (`runs/clock_structure.rst`).
+- Sign-off's DRC deck ran on 51 of the die's 252 windows, which it draws at random; the other windows were not checked in these runs.
+- The margins are thin: setup at SS is +11.1 ps and hold at FF +4.0 ps, both closed in the finishing stage by Vt twins.
 
-`make signoff` rebuilds everything from a clean checkout: the flow to the routed layout and its views, a whole sign-off run on it, the hold ECO and a second run only where the first misses hold, and the own checks. On this machine the flow took 55 minutes from synthesis to the final layout (routing 43 min and 28.2 GB; global placement 3.3 min and 1.6 GB; the tree stage 2.8 min and 2.0 GB; no other stage over 3.1 GB), the views 4 minutes, each whole sign-off run 23 to 25 minutes on 8 cores (its largest process 9.3 GB), and the own checks about 12 minutes; the whole `make signoff` took 2 h 03 min with 28.2 GB at its peak.
+`make signoff` rebuilds everything from a clean checkout: the flow to the routed layout and its views, a recorded sign-off run, the hold ECO and a second run only where the first misses hold, a last sign-off run with the release bars, and the own checks. On this machine the flow of commit 61e617e took 1 h 55 min from synthesis to the views (routing 80 min and 28.1 GB; no other stage over 3.2 GB), and sign-off run 9 took 34 minutes on 8 cores, with 21.5 GB in all its processes at the peak (6.8 GB the largest; memory as the flow counts it, in units of 10^6 kB).
 
 ## RTL freeze
 
-The RTL is frozen. The outline comes from the frozen netlist (63,190 cells, 9,028 um2 of cells and 3,317 um2 of macros at 56% starting utilization): a die of 174.640 x 130.980 um and a core of 171.94 x 128.25 um, fixed in `flow/settings.tcl`. A later RTL change needs a reason from a report, a review or a failing test. `NUM_TC` stays at 4: three controllers would come nearer the estimate of 50,000 cells (about 51,100 at synthesis), but would drop one master, two FIFO macros and a quarter of the bandwidth below the four masters, two edges and 12 macros that the requirements fix (the plan's Size section).
+The RTL is frozen. The outline comes from the frozen netlist (63,190 cells, 9,028 um2 of cells and 3,317 um2 of macros at 56% starting utilization): a die of 174.640 x 130.980 um and a core of 171.94 x 128.25 um, fixed in `flow/settings.tcl`. Synthesis now keeps registers out of memory read ports, which gives 59,946 cells and 8,805 um2, 55.0% of the frozen core. A later RTL change needs a reason from a report, a review or a failing test. `NUM_TC` stays at 4: three controllers would come nearer the estimate of 50,000 cells (about 48,600 at synthesis), but would drop one master, two FIFO macros and a quarter of the bandwidth below the four masters, two edges and 12 macros that the requirements fix (the plan's Size section).
 
 ## Use
 
-The sign-off tool `signoff` must be on the path, with Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog and KLayout, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`. Rumur is needed only for `make model`.
+The sign-off tool `signoff` (version 1.6d was used) must be on the path; it is the project's sign-off, and only its SIGNOFF PASS counts as signed off. The flow needs Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog and KLayout, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`. Rumur is needed only for `make model`.
 
 | Command | What it does |
 |---|---|
 | `make test` | the landing test: bench, coverage and mutants under `signoff`, the flow through global placement with its checks, and `signoff run --early` |
 | `make place` | synthesis, floorplan, scan swap, power grid, global placement, scan stitching and placement, in `build/flow` |
 | `make finish` | clock tree, routing and the final database and GDS |
-| `make eco` | the routing ECO on the routed database, in `build/flow/eco`; its detailed route does not converge yet (`runs/signoff_run2.rst`) |
+| `make eco` | the routing ECO on a routed layout (`LAYOUT_DIR`): timing repair on the finishing stage's parasitics, then detailed routing of the changed nets only, strip by strip, in `build/flow/eco` (`runs/eco_routing.rst`) |
 | `make eco-vt` | the hold ECO without new wires, from a sign-off run's hold reports (`ROUTED_SIGNOFF`), in `build/flow/eco_vt`; `make signoff` runs it only on a hold miss |
 | `make views` | GDS, abstract LEF, Liberty per corner, netlist, SPEF, SDC and pin order of a layout (`LAYOUT_DIR`, by default `build/flow`), in its `views` folder |
 | `make pictures` | the placed cells by unit and the global-route congestion of a database (`PICTURE_DB`, by default `build/flow/grt.odb`), in `build/pictures` |
-| `make own-checks` | what the sign-off command does not measure: scan shift flush, four-state reset, Vt mix and withdrawn shapes on a layout's netlist (`CHECK_DB`), the floorplan and scan targets, and `make rtl-cosim`, the RTL and the netlist in lockstep under every bench run, in place of sign-off's open `rtl` check |
-| `make signoff` | everything from a clean checkout: the flow, the views, a whole `signoff run --record`, the hold ECO and a second run on a hold miss, and the own checks |
+| `make own-checks` | what the sign-off command does not measure: scan shift flush, four-state reset, Vt mix and withdrawn shapes on a layout's netlist (`CHECK_DB`), and the floorplan and scan targets |
+| `make signoff` | everything from a clean checkout: the flow, the views, a whole `signoff run --record`, the hold ECO and a second recorded run on a hold miss, a last `signoff run --release`, and the own checks |
 | `make model` | the Murphi models of the request pipeline and the read IDs |
 
 The test command is `make test`.
