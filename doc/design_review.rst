@@ -146,7 +146,7 @@ The plan was reviewed against the requirements by working concrete cases through
      - The routing ECO stage reached over a million router markers in the first iteration of its detailed route, twice, with the cause not found.
      - moderate
      - Two causes: extraction inside the ECO session rewrites every wire, and the router reads them back with pins it cannot reach (50,507 markers where 18 stood without it); and a detailed route of a routed database costs the memory of a full route. The stage now reads the parasitics that the finishing stage wrote, holds every unchanged net as fixed metal, routes the changed nets strip by strip in sessions of their own, and frees only the nets of a strip's markers for a rerouting session.
-     - the routing ECO record (250 cells and 499 nets on the second route's layout, 0 markers in each strip, FF hold -3.22 to +9.96 ps, largest session 10.0 GB)
+     - the routing ECO record: 250 cells and 499 nets on the second route's layout (FF hold -3.22 to +9.96 ps, largest session 10.0 GB), and 209 cells and 418 nets on the closing layout (FF hold +4.01 to +5.00 ps, setup unchanged, largest session 7.8 GB), 0 router markers at the end of each strip; no sign-off run of an ECO layout
    * - L4
      - Hold at FF closed at +0.25 ps only after a hold ECO chosen from the previous sign-off run's reports, so ``make signoff`` always ran sign-off twice.
      - moderate

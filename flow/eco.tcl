@@ -384,7 +384,8 @@ if {$step eq "repair"} {
     }
 
     # fill
-    filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+    # the hold swaps of the finishing stage left RVT cells, which take RVT fillers beside them
+    filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
     global_connect
     check_placement -verbose
     check_antennas -report_file $reports/eco_antennas.rpt

@@ -159,6 +159,91 @@ The sessions that made the layout took 3,295 s in all, and the largest of them 1
      -
      - 0 net and 0 pin violations, legal
 
+On the closing layout
+---------------------
+
+The stage ran again on the closing layout (the flow's layout of the ``make signoff`` of commit 61e617e) as ``make eco FLOW_DIR=build/eco_dev LAYOUT_DIR=<closing layout> ECO_THREADS=4 ECO_HOLD_MARGIN=5``, under ``nice`` beside sign-off runs, with the RVT timing views that the finishing stage's swaps need (commit f5bd917). That layout misses nothing, so the hold margin was set just above the flow's own 4 ps to give the stage work of the size above. On the layout of the first closing build, at the default 10 ps, the repair found 3,292 endpoints and put in 726 hold buffers, which with the cells that legalization moved came to 3,248 changed cells and 6,488 nets, and that run was stopped after its repair session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Nets routed, freed
+     - Markers after each reported iteration
+     - Time
+     - Peak memory
+   * - repair
+     - 207 endpoints under 5 ps at FF, 209 hold buffers, 418 nets unwired
+     -
+     - 964 s
+     - 3.9 GB
+   * - route 1
+     - 122, 0
+     - 61, 8, 6, 1, 1, 1
+     - 441 s
+     - 7.8 GB
+   * - reroute 1
+     - 0, 2
+     - 1 in each of the first nine reported iterations, then 0
+     - 1,009 s
+     - 6.9 GB
+   * - route 2
+     - 88, 0
+     - 32, 8, 7, 0
+     - 874 s
+     - 7.8 GB
+   * - route 3
+     - 112, 0
+     - 17, 0
+     - 450 s
+     - 7.6 GB
+   * - route 4
+     - 96, 0
+     - 28, 7, 3, 0
+     - 362 s
+     - 7.3 GB
+   * - reroutes 2 to 4
+     - not needed
+     -
+     - 0.2 s each
+     -
+   * - finish
+     - 242,001 fill cells
+     -
+     - 290 s
+     - 3.0 GB
+
+Its first finishing session stopped at the fill (``[ERROR DPL-0050] No fillers found for RVTN``), because the RVT cells of the hold swaps need RVT fillers beside them. The fill now includes the RVT fillers, and the finishing session ran again on the routed database.
+
+The routing sessions took 3,136 s and the whole stage 4,390 s, with 7.8 GB in the largest session. Timing is the stage's own, on the kit's extraction rules, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before this ECO
+     - After this ECO
+   * - Cells added, nets routed again
+     -
+     - 209 and 418
+   * - Router markers
+     - 0 (closing layout)
+     - 0 at the end of each strip
+   * - Setup at SS, worst and TNS
+     - +11.11, 0
+     - +11.11, 0
+   * - Hold at SS, worst and TNS
+     - +13.82, 0
+     - +13.83, 0
+   * - Hold at FF, worst and TNS
+     - +4.01, 0
+     - +5.00, 0
+   * - Antennas
+     -
+     - 0 net and 0 pin violations
+
+No sign-off run judged this layout.
+
 Sign-off
 --------
 
@@ -167,7 +252,7 @@ No sign-off run judged the ECO's layout. Sign-off's routing, DRC and LVS checks 
 What was not done
 -----------------
 
-- The ECO did not run on the routed layout of sign-off run 8, only on that of route 2 (see Layout).
+- The ECO did not run on the routed layout of sign-off run 8. It ran on that of route 2 and on the closing layout.
 - ``make eco`` did not run in one call. It stopped when reroute 3 ran out of memory, and after the fix above the last four sessions (reroute 3, route 4, reroute 4, finish) were run by hand with the commands that ``make -n eco`` prints, on the database that route 3 had written. Reroutes 1 and 2 ran with the rule of freeing every net within a micron, which the stage no longer has, so a run of the committed stage from the start will free fewer nets there.
 - The router's own check of the whole routed block was not run, since it reached 49 GB in the finishing stage of :doc:`route_first_pass`. The markers above are those of each session's routed area, and sign-off's routing check stands for the whole block.
 - The stage no longer gives output ports that share their net with logic a buffer of their own, since the flow now buffers every scan output at stitching. Route 2's layout predates that, so its 16 scan outputs stay without a buffer, as in sign-off run 2.

@@ -43,7 +43,7 @@ Closed: the specification, plan, rebank note and review table (`doc/`), the full
 Open:
 - No clean build is signed off. Sign-off run 9 of the closing build failed the `rebuilt` check alone. Two clean builds of the same scripts gave detailed routes that differ, because the tree stage numbered the SRAM macro clock nets in the order of the macros' database handles, which changed between builds, and the router takes nets in name order. Commit f5bd917 takes the macros in name order, and the views are now released from the closing layout. Sign-off run 11 on the closing layout with those views passed under the release bars. Sign-off run 10, the release run of the clean build itself, compared the old views and failed `rebuilt` like run 9 (it had not finished when these figures were written). A clean build of f5bd917 gives a route that differs from the closing layout's, so its views must be released from it once and a second clean build must then show them equal. `signoff/pending` is empty, since nothing fails on the closing layout with the released views.
 - On the development layout of the first closing build (the same netlist, with a route that differed in detail) sign-off's `rtl` check failed: 362 RTL registers without a partner, most of them registers that synthesis merged across units (such as `completion.done_code` into the writers' `done_code` registers), and the counters and pointers that read them. It passed on the closing layout. Its result depends on the layout, and the cause is not found.
-- The routing ECO (`make eco`) is shown on the second route's layout and on the closing layout (`runs/eco_routing.rst`), but no sign-off run has judged a layout that it made.
+- The routing ECO (`make eco`) is shown on the second route's layout and on the closing layout (209 hold cells and 418 nets routed again, 0 router markers, FF hold +4.0 to +5.0 ps; `runs/eco_routing.rst`), but no sign-off run has judged a layout that it made.
 - Hold cells number 3,632, above the plan's 3,500 and the aim of fewer than 3,000 (`runs/clock_structure.rst`).
 - Sign-off's DRC deck ran on 51 of the die's 252 windows, which it draws at random; the other windows were not checked in these runs.
 - The margins are thin: setup at SS is +11.1 ps and hold at FF +4.0 ps, both closed in the finishing stage by Vt twins.
