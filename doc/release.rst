@@ -3,7 +3,7 @@ Murex-DMA release 1.0
 
 Release 1.0 hands ``murex_dma``, the event-triggered parameter-set DMA controller with four AXI4 masters, to chip integration as one hard block on ASAP7 at 1.25 ns at the slow corner. It consists of the frozen RTL, the closing layout and the views built from it. How the block is connected, clocked, reset, powered and timed at the SoC is given in the Murex-DMA integration notes, and its ports and registers in the Murex-DMA interface specification.
 
-Release 1.0 is made from the closing layout, the flow's own layout of the clean ``make signoff`` of commit 61e617e, and it is not signed off. Its figures are those of that build's recorded sign-off run (sign-off run 9, ``runs/signoff.csv``), of the release run on the same layout with the views released from it (sign-off run 11), both recorded in ``runs/signoff_run9.rst``, and of the own checks on that layout. Sign-off run 9 gave SIGNOFF FAIL: every check passed but ``rebuilt``, which compared views released from an earlier build. Once the views had been released from the closing layout (commit 9234494), sign-off run 11 judged the same layout under the release bars and gave SIGNOFF PASS, with its figures equal to the record of run 9. Run 11 is not a clean build of the release commit, so release 1.0 is not signed off.
+Release 1.0 is commit c49e32b. It is made from the closing layout, the flow's own layout of the clean ``make signoff`` of commit 61e617e, and it is not signed off. Its figures are those of that build's recorded sign-off run (sign-off run 9, ``runs/signoff.csv``), of the release run on the same layout with the views released from it (sign-off run 11), both recorded in ``runs/signoff_run9.rst``, and of the own checks on that layout. Sign-off run 9 gave SIGNOFF FAIL: every check passed but ``rebuilt``, which compared views released from an earlier build. Once the views had been released from the closing layout (commit 9234494), sign-off run 11 judged the same layout under the release bars and gave SIGNOFF PASS, with its figures equal to the record of run 9. Run 11 is not a clean build of the release commit, so release 1.0 is not signed off.
 
 Contents
 --------

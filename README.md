@@ -6,7 +6,7 @@ Murex-DMA is the event-triggered parameter-set DMA controller of a baseband DSP 
 
 ## Targets and results
 
-This is release 1.0 (`doc/release.rst`). Its figures come from `make signoff` on a clean checkout of commit 61e617e (an empty `build/`, 14 threads for the back end, 8 cores for sign-off), recorded in `runs/signoff_run9.rst`: sign-off run 9 on the flow's own layout, recorded in `runs/signoff.csv`, and the own checks on that layout. Every timing and power figure that involves an SRAM macro rests on the typical-only macro views with a 10% derate, so it is an estimate.
+This is release 1.0 (`doc/release.rst`), commit c49e32b; the commit that names it changes only this README and the release note. Its figures come from `make signoff` on a clean checkout of commit 61e617e (an empty `build/`, 14 threads for the back end, 8 cores for sign-off), recorded in `runs/signoff_run9.rst`: sign-off run 9 on the flow's own layout, recorded in `runs/signoff.csv`, and the own checks on that layout. Every timing and power figure that involves an SRAM macro rests on the typical-only macro views with a 10% derate, so it is an estimate.
 
 **No clean build is signed off.** Sign-off run 9 ended with SIGNOFF FAIL: 28 checks passed, and the `rebuilt` check found the released Liberty models different from those of the closing layout (1,182 to 1,446 entries, the LEF equal), because they had been built from an earlier build whose detailed route differed. The views were then released from the closing layout (commit 9234494), and sign-off run 11 judged the same layout with them under the release bars: **SIGNOFF PASS**, 30 checks passed, its figures equal to the record of run 9. That run is not a clean build of the release commit (Status, below).
 
