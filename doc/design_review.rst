@@ -156,7 +156,7 @@ The plan was reviewed against the requirements by working concrete cases through
      - Sign-off's ``rtl`` check found no partner for about 410 RTL registers on some databases of one synthesized netlist, and the fault was put down to the check. The synthesized netlist held 96 flip-flops with generated names: Yosys had merged RTL registers into the read ports of small arrays, and the memory mapper rebuilt them under new names.
      - moderate
      - Synthesis keeps registers out of memory read ports (``-nordff``), so every register keeps its RTL name. The netlist lost 96 flip-flops and 3,244 cells.
-     - ``rtl`` on the floorplan and placed databases of the new netlist passes (the RTL comparison record). On the final netlist of the closing layout it passes (sign-off run 9), while on the development layout of the same netlist, whose route differed in detail, it failed with 362 RTL registers without a partner, most of them registers that synthesis merged across units. The cause of that failure is not found
+     - ``rtl`` on the floorplan and placed databases of the new netlist passes (the RTL comparison record). On the final netlist of the closing layout it passed in sign-off runs 9 and 11 and failed in run 10 on 87 ring bridge registers, while on the development layout of the same netlist, whose route differed in detail, it failed with 362 RTL registers without a partner, most of them registers that synthesis merged across units. The cause of that failure is not found
    * - L6
      - Two clean builds of the same scripts gave detailed routes that differ, so the released views of one build differed from those of the next by up to 36 ps on a clock-to-output arc and sign-off's ``rebuilt`` check failed. The tree stage numbered the SRAM macro clock nets in the order of the macros' database handles, which changed between builds, and the router takes nets in the order of their names.
      - moderate

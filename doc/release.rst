@@ -197,7 +197,7 @@ Open items and known weaknesses
 -------------------------------
 
 - No clean build is signed off. Two clean builds of the same scripts gave detailed routes that differ, because the tree stage numbered the SRAM macro clock nets in the order of the macros' database handles, which changed between builds. Commit f5bd917 takes them in name order. A clean build of it routes differently from the closing layout, so its views must be released once and a second clean build must show them equal.
-- Sign-off's ``rtl`` check passed on the closing layout but failed on the development layout of the first closing build, with 362 RTL registers without a partner, most of them registers that synthesis merged across units. The cause is not found.
+- Sign-off's ``rtl`` check gave different results on the closing layout: it passed in runs 9 and 11 and failed in run 10 (87 registers of the ring bridge). On the development layout of the first closing build it failed with 362 RTL registers without a partner, most of them registers that synthesis merged across units. The cause is not found, and ``equiv`` proves the final netlist equal to the synthesized one in every run.
 - The routing ECO (``make eco``) is shown on the layout of the second route and on the closing layout, but no sign-off run judged its output (``runs/eco_routing.rst``).
 - Hold cells number 3,632, above the plan's 3,500.
 - Sign-off's DRC deck ran on 51 of the die's 252 windows in each run.
@@ -210,7 +210,7 @@ What was not run
 ----------------
 
 - No ``make signoff`` of the release commit. The layout is that of commit 61e617e, and the later commits change the tree stage's net numbering, the routing ECO, the views and the documents.
-- Sign-off run 10, the release run of the clean build, compared the old views. It had not finished when these figures were written, and its ``rebuilt`` check had failed as in run 9.
+- Sign-off run 10, the release run of the clean build, compared the old views and failed ``rebuilt`` as in run 9, and ``rtl`` as described above.
 - DRC on the 201 windows that the deck did not sample.
 - A shift-mode Liberty model of the closing layout, and the flat shift comparison at FF.
 - Timing of the block inside the SoC, and any silicon measurement.

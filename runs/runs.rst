@@ -279,12 +279,12 @@ Place 1 and place 2 ran on the RTL of a7ae685. Synthesis of that RTL gives their
    * - sign-off 10
      - 664681c
      - 61e617e, same build
-     - whole sign-off run with the release bars, on the views released before run 9; ``rebuilt`` failed, not finished when recorded
-     - not finished
-     - not finished
-     - not finished
+     - whole sign-off run with the release bars, on the views released before run 9: SIGNOFF FAIL (``rebuilt``, and ``rtl`` on 87 bridge registers)
+     - +11.1
      - 0
-     - not finished
+     - +4.0
+     - 0
+     - 0 (router), clean (deck, 51 of 252 windows)
      - 10,989
      - :doc:`signoff_run9`
    * - sign-off 11

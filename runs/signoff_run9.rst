@@ -53,8 +53,8 @@ The closing build
      - 33.8 min
      - 21.5 GB in all its processes, 6.8 GB the largest
    * - sign-off run 10
-     - not finished when this was written (run under ``nice`` beside run 11)
-     - not measured
+     - 49.3 min, under ``nice`` beside run 11 and a routing ECO
+     - not measured alone
    * - sign-off run 11, outside the build
      - 33.4 min
      - 8.1 GB the largest process
@@ -96,7 +96,14 @@ Run 9 met every figure and failed one check::
     FAIL  rebuilt      1 of 4 items passed, 3 s
     SIGNOFF FAIL murex_dma (not signed off): 28 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults, record
 
-The released views had been built from the development build of commit bf19d05, whose layout was the first build's. The LEF was equal, and 1,446, 1,293 and 1,182 entries of the SS, TT and FF models differed, up to 36 ps on the clock-to-output arc of ``m3_axi_wdata[103]`` at SS. Hold was met at every corner, so ``scripts/hold_missed.py`` found no miss (``0 of 6 hold items missed``) and no hold ECO ran. Run 10 started on the same layout and views with the release bars, and its ``rebuilt`` check failed in the same way.
+The released views had been built from the development build of commit bf19d05, whose layout was the first build's. The LEF was equal, and 1,446, 1,293 and 1,182 entries of the SS, TT and FF models differed, up to 36 ps on the clock-to-output arc of ``m3_axi_wdata[103]`` at SS. Hold was met at every corner, so ``scripts/hold_missed.py`` found no miss (``0 of 6 hold items missed``) and no hold ECO ran. Run 10 ran on the same layout and views with the release bars. Its ``rebuilt`` check failed in the same way, and its ``rtl`` check failed too, on the layout and netlist on which run 9 and run 11 passed it::
+
+    FAIL  rtl          5 of 6 items passed, 2944 s
+            fail registers: 87 of 14552 registers' next states differ from the RTL: bridge.ack_tag, bridge.acknowledge_level, bridge.cfg_addr[0], ...
+            note: 1 registers of the final netlist have no partner: bridge.core_state[2]_reg
+    SIGNOFF FAIL murex_dma (not signed off): 28 passed; failed: rtl, rebuilt; not applicable: frozen, antenna, levels, faults
+
+Every register that it found different lies in the ring bridge, behind the one register of the bridge's state that found no partner. Run 10 ran under ``nice`` on a loaded machine, and runs 9 and 11 did not. The ``make signoff`` ran the own checks after run 10, and they passed as below, and it ended in 3 h 22 min with 28.1 GB at its peak.
 
 The views were then released from the closing layout (commit 9234494, with ``runs/signoff.csv`` of run 9), and a release run on the same layout in a clone of that commit, sign-off run 11, gave::
 
@@ -135,7 +142,7 @@ The development run on the first build's layout had failed ``rtl`` with 362 RTL 
 Own checks
 ----------
 
-The own checks ran by hand on the closing layout with the commands of ``make own-checks`` (``checks.mk`` and ``flow.mk``), into a folder of their own, since ``make signoff`` runs them only after run 10:
+The own checks ran by hand on the closing layout with the commands of ``make own-checks`` (``checks.mk`` and ``flow.mk``), and again in ``make signoff`` after run 10, with the same results:
 
 .. list-table::
    :header-rows: 1
@@ -157,6 +164,6 @@ What was not done
 -----------------
 
 - No clean build of a commit with the tree stage's name order was run, so no build has yet shown that two builds of one commit give the same layout.
-- Sign-off run 10 had not finished when this was written.
+- The cause of the different ``rtl`` results of runs 9, 10 and 11 on one layout was not found, and the check was not repeated.
 - No clean ``make signoff`` of the commit with the released views was run, so no clean build has given SIGNOFF PASS.
 - The deck ran on 51 of the die's 252 windows in each run, and the other windows were not checked.

@@ -6,7 +6,7 @@ Murex-DMA is the event-triggered parameter-set DMA controller of a baseband DSP 
 
 ## Targets and results
 
-This is release 1.0 (`doc/release.rst`), commit c49e32b; the commit that names it changes only this README and the release note. Its figures come from `make signoff` on a clean checkout of commit 61e617e (an empty `build/`, 14 threads for the back end, 8 cores for sign-off), recorded in `runs/signoff_run9.rst`: sign-off run 9 on the flow's own layout, recorded in `runs/signoff.csv`, and the own checks on that layout. Every timing and power figure that involves an SRAM macro rests on the typical-only macro views with a 10% derate, so it is an estimate.
+This is release 1.0 (`doc/release.rst`), commit c49e32b; the commits after it change only documents. Its figures come from `make signoff` on a clean checkout of commit 61e617e (an empty `build/`, 14 threads for the back end, 8 cores for sign-off), recorded in `runs/signoff_run9.rst`: sign-off run 9 on the flow's own layout, recorded in `runs/signoff.csv`, and the own checks on that layout. Every timing and power figure that involves an SRAM macro rests on the typical-only macro views with a 10% derate, so it is an estimate.
 
 **No clean build is signed off.** Sign-off run 9 ended with SIGNOFF FAIL: 28 checks passed, and the `rebuilt` check found the released Liberty models different from those of the closing layout (1,182 to 1,446 entries, the LEF equal), because they had been built from an earlier build whose detailed route differed. The views were then released from the closing layout (commit 9234494), and sign-off run 11 judged the same layout with them under the release bars: **SIGNOFF PASS**, 30 checks passed, its figures equal to the record of run 9. That run is not a clean build of the release commit (Status, below).
 
@@ -41,14 +41,14 @@ This is release 1.0 (`doc/release.rst`), commit c49e32b; the commit that names i
 Closed: the specification, plan, rebank note and review table (`doc/`), the full-size RTL, the bench with its figures met, the Murphi models (`make model`), and the flow from RTL to GDS with a designed floorplan, power grid, scan and clock structure. The clock structure copies each clock gate by region and puts every register two cells below the tree's leaves: the mean insertion is 297 ps at SS and the hold cells number 3,632, against 446 ps and 9,925 on the second layout. The scan outputs have buffers of their own. Hold and setup are closed in the flow, last by Vt twins of the same footprint on the finishing stage's parasitics, and `make signoff` runs the hold ECO (`make eco-vt`) and a second recorded run only where the first run misses hold, which it did not. The routing ECO (`make eco`) works on a routed layout, strip by strip (`runs/eco_routing.rst`).
 
 Open:
-- No clean build is signed off. Sign-off run 9 of the closing build failed the `rebuilt` check alone. Two clean builds of the same scripts gave detailed routes that differ, because the tree stage numbered the SRAM macro clock nets in the order of the macros' database handles, which changed between builds, and the router takes nets in name order. Commit f5bd917 takes the macros in name order, and the views are now released from the closing layout. Sign-off run 11 on the closing layout with those views passed under the release bars. Sign-off run 10, the release run of the clean build itself, compared the old views and failed `rebuilt` like run 9 (it had not finished when these figures were written). A clean build of f5bd917 gives a route that differs from the closing layout's, so its views must be released from it once and a second clean build must then show them equal. `signoff/pending` is empty, since nothing fails on the closing layout with the released views.
-- On the development layout of the first closing build (the same netlist, with a route that differed in detail) sign-off's `rtl` check failed: 362 RTL registers without a partner, most of them registers that synthesis merged across units (such as `completion.done_code` into the writers' `done_code` registers), and the counters and pointers that read them. It passed on the closing layout. Its result depends on the layout, and the cause is not found.
+- No clean build is signed off. Sign-off run 9 of the closing build failed the `rebuilt` check alone. Two clean builds of the same scripts gave detailed routes that differ, because the tree stage numbered the SRAM macro clock nets in the order of the macros' database handles, which changed between builds, and the router takes nets in name order. Commit f5bd917 takes the macros in name order, and the views are now released from the closing layout. Sign-off run 11 on the closing layout with those views passed under the release bars. Sign-off run 10, the release run of the clean build itself, compared the old views and failed `rebuilt` like run 9, and failed `rtl` as well (below). A clean build of f5bd917 gives a route that differs from the closing layout's, so its views must be released from it once and a second clean build must then show them equal. `signoff/pending` is empty, since nothing fails on the closing layout with the released views.
+- Sign-off's `rtl` check gives different results on one layout: it passed in runs 9 and 11 and failed in run 10 on the closing layout (87 registers of the ring bridge, behind one state register without a partner), and on the development layout of the first closing build (the same netlist, with a route that differed in detail) it failed with 362 RTL registers without a partner, most of them registers that synthesis merged across units (such as `completion.done_code` into the writers' `done_code` registers). The cause is not found; `equiv` proves the final netlist equal to the synthesized one in every run.
 - The routing ECO (`make eco`) is shown on the second route's layout and on the closing layout (209 hold cells and 418 nets routed again, 0 router markers, FF hold +4.0 to +5.0 ps; `runs/eco_routing.rst`), but no sign-off run has judged a layout that it made.
 - Hold cells number 3,632, above the plan's 3,500 and the aim of fewer than 3,000 (`runs/clock_structure.rst`).
 - Sign-off's DRC deck ran on 51 of the die's 252 windows, which it draws at random; the other windows were not checked in these runs.
 - The margins are thin: setup at SS is +11.1 ps and hold at FF +4.0 ps, both closed in the finishing stage by Vt twins.
 
-`make signoff` rebuilds everything from a clean checkout: the flow to the routed layout and its views, a recorded sign-off run, the hold ECO and a second run only where the first misses hold, a last sign-off run with the release bars, and the own checks. On this machine the flow of commit 61e617e took 1 h 55 min from synthesis to the views (routing 80 min and 28.1 GB; no other stage over 3.2 GB), and sign-off run 9 took 34 minutes on 8 cores, with 21.5 GB in all its processes at the peak (6.8 GB the largest; memory as the flow counts it, in units of 10^6 kB).
+`make signoff` rebuilds everything from a clean checkout: the flow to the routed layout and its views, a recorded sign-off run, the hold ECO and a second run only where the first misses hold, a last sign-off run with the release bars, and the own checks. On this machine the flow of commit 61e617e took 1 h 55 min from synthesis to the views (routing 80 min and 28.1 GB; no other stage over 3.2 GB), the whole `make signoff` 3 h 22 min with 28.1 GB at its peak, and sign-off run 9 took 34 minutes on 8 cores, with 21.5 GB in all its processes at the peak (6.8 GB the largest; memory as the flow counts it, in units of 10^6 kB).
 
 ## RTL freeze
 
