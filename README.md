@@ -29,7 +29,7 @@ This is release 1.0 (`doc/release.rst`), commit c49e32b; the commits after it ch
 | SLVT share | at most 32% | 0.15% (102 SLVT, 127 RVT of the hold swaps) | own checks (Vt mix) |
 | Static IR drop | at most 3% per rail, 2 mW a macro | 1.65% (11.5 mV) on VSS, 1.52% on VDD | sign-off run 9 |
 | Routing, DRC, LVS | clean | 0 router markers and 0 opens; kit deck clean on the 51 of 252 windows that it sampled; LVS by tracing, clean | sign-off run 9 |
-| RTL against the final netlist | equal | pass (`rtl`); `equiv` proves the final netlist equal to the synthesized one; on the development layout of the same netlist `rtl` failed (below) | sign-off run 9 |
+| RTL against the final netlist | equal | `rtl` passed in runs 9 and 11 and failed in run 10 on the same layout (below); `equiv` proves the final netlist equal to the synthesized one | sign-off runs 9 to 11 |
 | Released views equal a fresh build | equal | fail in run 9 (views of an earlier build); pass in run 11 with the views released from the closing layout | sign-off runs 9 and 11 |
 | Ports | each input and output buffered | 656 inputs and 16 scan outputs buffered | sign-off run 9 |
 | Scan shift, 16 chains | every chain flushes | pass, 16 chains, 14,538 flip-flops | own checks (scan flush) |
