@@ -33,7 +33,11 @@ delete {t:$scopeinfo} {t:$print}
 # coarse, per unit
 # Registers stay out of memory read ports. Merged into one, a register is rebuilt by the memory mapper
 # under a generated name, and sign-off's comparison with the RTL then finds no partner for it.
-synth -top $top -run :fine -nordff
+# State machines keep the RTL's encoding (-nofsm): the one that the FSM pass recoded, the ring bridge's
+# core_state, from two binary bits to three one-hot bits, left a flip-flop without an RTL partner
+# (bridge.core_state[2]_reg) in one of three sign-off runs on the same layout, and 87 registers behind
+# it unproved. With the RTL's encoding each state bit keeps its name and is proved by name.
+synth -top $top -run :fine -nordff -nofsm
 design -save coarse
 
 # cell count per unit, quick map
