@@ -42,3 +42,26 @@ Synthesis now runs its coarse step with ``-nordff``, which keeps registers out o
      - pass (138 s)
 
 The merged read registers had also cost logic: the netlist without them has 3,244 fewer cells. The pending row was taken out of ``signoff/pending``. The whole sign-off runs of the new layout are recorded in ``runs/signoff_run9.rst``.
+
+RTL comparison: a recoded state machine
+---------------------------------------
+
+Sign-off run 10 failed ``rtl`` on the closing layout of commit 61e617e, on which runs 9 and 11 passed it (``runs/signoff_run9.rst``). Its check folder holds a second reading of the RTL, ``read_slang-optimised``, made 43 minutes after the first, whose script runs the coarse synthesis passes (``synth -run coarse:fine``, ``opt -full``) where the first reading only elaborates. The passing runs have no such folder. In that second reading the RTL had 14,552 registers against 14,551 in the first, and the one netlist register without a partner was ``bridge.core_state[2]_reg``. The 87 registers that differed all lie behind it in the ring bridge.
+
+Synthesis had recoded one state machine, the ring bridge's ``core_state`` (three states in two binary bits in the RTL), into three one-hot bits (the synthesis log of the closing build: ``Recoding FSM `$fsm$\core_state$11265' ... using `auto' encoding``). No other state register was recoded. The flip-flops of that machine then kept no RTL bit name, and the check had to find their relation to the RTL's bits itself, which it did in two runs of three. Synthesis now keeps every state machine's RTL encoding (``synth -nofsm`` in ``flow/synth.tcl``, commit 0a5a3f8), so that each state bit keeps its name: ``bridge.core_state[0]_reg`` and ``bridge.core_state[1]_reg``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesized netlist
+     - commit 61e617e
+     - commit 0a5a3f8
+   * - recoded state machines
+     - 1 (``bridge.core_state``, 3 one-hot bits)
+     - 0
+   * - cells, area
+     - 59,946, 8,805 um²
+     - 59,561, 8,781 um²
+   * - ``rtl`` on the floorplan database (``--only rtl``, 2 cores)
+     - not run
+     - pass, 14,542 of 14,542 RTL registers and 14,530 netlist registers, 261 s
