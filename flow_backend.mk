@@ -20,9 +20,9 @@ $(FLOW_DIR)/route.odb: $(call src,flow/route.tcl) $(BACKEND_COMMON) $(FLOW_DIR)/
 # the finishing stage writes final.odb, final.def, final.v, final.gds and the picture
 finish: $(FLOW_DIR)/final.gds
 
-$(FLOW_DIR)/final.gds: $(call src,flow/finish.tcl flow/hold_vt.tcl flow/setup_vt.tcl flow/eco_vt.tcl flow/stream.py scripts/layout_image.py) $(BACKEND_COMMON) $(FLOW_DIR)/route.odb
+$(FLOW_DIR)/final.gds: $(call src,flow/finish.tcl flow/hold_vt.tcl flow/setup_vt.tcl flow/slew_vt.tcl flow/eco_vt.tcl flow/stream.py scripts/layout_image.py) $(BACKEND_COMMON) $(FLOW_DIR)/route.odb
 	$(call stage,finish,$(OPENROAD) -no_init -exit flow/finish.tcl,$(BACKEND_ENV))
-	$(call stage,finish_swaps,$(OPENROAD) -no_init -exit flow/eco_vt.tcl,$(BACKEND_ENV) LAYOUT_DIR=$(FLOW_DIR) VT_LIST="$(FLOW_DIR)/reports/final_hold_vt.txt $(FLOW_DIR)/reports/final_setup_vt.txt")
+	$(call stage,finish_swaps,$(OPENROAD) -no_init -exit flow/eco_vt.tcl,$(BACKEND_ENV) LAYOUT_DIR=$(FLOW_DIR) VT_LIST="$(FLOW_DIR)/reports/final_hold_vt.txt $(FLOW_DIR)/reports/final_setup_vt.txt $(FLOW_DIR)/reports/final_slew_vt.txt")
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.gds ;
 

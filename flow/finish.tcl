@@ -63,6 +63,14 @@ report_worst_slack -max >> $reports/final_repair.rpt
 report_worst_slack -min >> $reports/final_repair.rpt
 report_tns -max >> $reports/final_repair.rpt
 
+# slew repair by faster twins
+# Liberty's max_transition binds at SS. Drivers of nets whose loads break it take their faster twin,
+# while hold keeps its 4 ps; flow/eco_vt.tcl makes these swaps after the hold and setup swaps.
+source flow/slew_vt.tcl
+repair_slew_vt 4 $reports/final_slew_vt.txt
+report_worst_slack -max >> $reports/final_repair.rpt
+report_worst_slack -min >> $reports/final_repair.rpt
+
 report_worst_slack -max > $reports/final_wns.rpt
 report_tns -max >> $reports/final_wns.rpt
 report_worst_slack -min >> $reports/final_wns.rpt
