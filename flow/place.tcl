@@ -22,11 +22,8 @@ estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
 
 # legal placement
-# No optimize_mirroring: it takes its candidates in the order of a table keyed by net addresses, so two
-# runs on the same stitched database mirrored 19,253 to 19,255 cells and gave different placements,
-# which then route differently and change the released views. Without it, two runs gave the same
-# database byte for byte, for 1.3% more wire length at placement.
 detailed_placement
+optimize_mirroring
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
