@@ -151,17 +151,22 @@ The plan was reviewed against the requirements by working concrete cases through
      - Hold at FF closed at +0.25 ps only after a hold ECO chosen from the previous sign-off run's reports, so ``make signoff`` always ran sign-off twice.
      - moderate
      - The flow repairs hold with margins measured on the previous layout (4 ps after the tree, 5 ps after global routing), and the finishing stage mends what routing takes beyond that on its own extracted parasitics, by slower Vt twins of the same footprint and metal, to 4 ps. ``make signoff`` runs the hold ECO and a second whole run only if the first run on the flow's own layout misses hold (``scripts/hold_missed.py``).
-     - the finishing stage of the closing build (127 cells taken to a slower twin, hold at FF -1.90 to +4.01 ps on the flow's parasitics), and sign-off run 9 on that layout, which met hold at every corner at its first run (+4.0 ps at FF), so ``make signoff`` ran no hold ECO
+     - the finishing stage of the closing build of commit 0266d9f (113 cells taken to a slower twin, hold at FF +4.00 ps after on the flow's parasitics), and sign-off run 13 on that layout, which met hold at every corner at its first run (+3.9 ps at FF), so ``make signoff`` ran no hold ECO
    * - L5
      - Sign-off's ``rtl`` check found no partner for about 410 RTL registers on some databases of one synthesized netlist, and the fault was put down to the check. The synthesized netlist held 96 flip-flops with generated names: Yosys had merged RTL registers into the read ports of small arrays, and the memory mapper rebuilt them under new names.
      - moderate
-     - Synthesis keeps registers out of memory read ports (``-nordff``), so every register keeps its RTL name. The netlist lost 96 flip-flops and 3,244 cells.
-     - ``rtl`` on the floorplan and placed databases of the new netlist passes (the RTL comparison record). On the final netlist of the closing layout it passed in sign-off runs 9 and 11 and failed in run 10 on 87 ring bridge registers, while on the development layout of the same netlist, whose route differed in detail, it failed with 362 RTL registers without a partner, most of them registers that synthesis merged across units. The cause of that failure is not found
+     - Synthesis keeps registers out of memory read ports (``-nordff``), so every register keeps its RTL name. The netlist lost 96 flip-flops and 3,244 cells. Run 10's failure lay behind the one state machine that synthesis recoded (the ring bridge's ``core_state``, to one-hot), whose flip-flops then had no RTL bit names; synthesis now keeps every state encoding (``-nofsm``, commit 0a5a3f8).
+     - ``rtl`` on the floorplan and placed databases of the new netlist passes (the RTL comparison record). On the layout of commit 61e617e it passed in sign-off runs 9 and 11 and failed in run 10 on 87 ring bridge registers behind the recoded state machine. With the kept encoding it passed in sign-off runs 12, 13 and 14 (14,550 registers proved). The failure with 362 RTL registers without a partner on the development layout of commit d03527b, most of them registers that synthesis merged across units, was not seen again and its cause is not found
    * - L6
      - Two clean builds of the same scripts gave detailed routes that differ, so the released views of one build differed from those of the next by up to 36 ps on a clock-to-output arc and sign-off's ``rebuilt`` check failed. The tree stage numbered the SRAM macro clock nets in the order of the macros' database handles, which changed between builds, and the router takes nets in the order of their names.
      - moderate
-     - The tree stage takes the macros in the order of their names (commit f5bd917), and the views are released from the closing layout.
-     - sign-off run 9 (``rebuilt`` failed) and the two closing builds (``runs/signoff_run9.rst``); no build of f5bd917 yet
+     - The tree stage takes the macros in the order of their names (commit f5bd917), and the views are released from the layout of a first build of the closing scripts (commit 0266d9f). The placement stage's ``optimize_mirroring`` also follows the nets' addresses: the two builds' placements differed in one flip-flop's orientation, which the tree stage's own call put back, so the final layouts were equal. Dropping both calls is open, since it needs a build that releases views of its own.
+     - sign-off run 9 (``rebuilt`` failed), the two builds of the closing scripts, whose final DEF, netlist and Liberty models were byte for byte equal, and sign-off runs 13 and 14, whose ``rebuilt`` check found the released views equal to the clean build's (``runs/signoff_run13.rst``)
+   * - L7
+     - On the first layout of the kept-encoding netlist a placement repair buffer (``BUFx5``) drove 55 loads over about 25 um, and ten of them saw up to 322.2 ps at SS against Liberty's 320 ps, so sign-off's ``electrical`` check failed. The flow repairs slew at placement and global routing on estimated wires only.
+     - moderate
+     - The finishing stage takes the driver of each net whose loads break max_transition on its extracted parasitics to its faster Vt twin of the same footprint and metal, where hold keeps 4 ps (``flow/slew_vt.tcl``, commit e0d18af).
+     - the ``electrical`` check on the first layout (failed on 10 pins) and in sign-off runs 12 to 14 (passed; worst load 311.1 ps on the flow's parasitics after the swap) (``runs/signoff_run13.rst``)
 
 Bench runs named above
 ----------------------

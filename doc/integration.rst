@@ -3,7 +3,7 @@ Murex-DMA integration
 
 Murex-DMA is delivered as one hard block, ``murex_dma``, with ``NUM_TC`` = 4. The SoC places it twice, one instance beside each DSP cluster. Both instances are the same layout and the same views. Each has its own clocks, resets, event and interrupt lines, four AXI4 master ports to its cluster's fabric, and one position on the SoC's register ring. Ports and behaviour are specified in the Murex-DMA interface specification, and the structure in the Murex-DMA plan.
 
-Figures below name the run that gave them. The closing layout is the routed layout of the clean ``make signoff`` of commit 61e617e, and sign-off run 9 is the whole ``signoff run`` with ``--record`` that this ``make signoff`` ran on it. The view comparison is ``scripts/compare_views.tcl`` on the views that ``make views`` built from that layout, and the scan chain lengths are from the scan shift flush of the own checks on its final database. The pin and supply figures are read from that layout's LEF.
+Figures below name the run that gave them. The closing layout is the routed layout of the clean ``make signoff`` of commit 0266d9f, and sign-off run 13 is the whole ``signoff run`` with ``--record`` that this ``make signoff`` ran on it (``runs/signoff_run13.rst``). The layout and views of the first build of the same scripts, which sign-off run 12 judged, were byte for byte the same in the final DEF, netlist and Liberty models. The view comparison is ``scripts/compare_views.tcl`` on the views that ``make views`` built from that layout, and the scan chain lengths are from the scan shift flush of the own checks on its final database. The pin and supply figures are read from that layout's LEF.
 
 Instances
 ---------
@@ -44,15 +44,15 @@ Clocks
    * - ``clk``
      - 1.25 ns, 10 ns
      - 40 ps, 8 ps
-     - 297.1, 221.5, 178.4 ps
-     - 229 to 338 ps
+     - 286.4, 212.5, 170.6 ps
+     - 224 to 323 ps
    * - ``ring_clk``
      - 5 ns, 10 ns
      - 150 ps, 8 ps
-     - 119.9, 87.8, 69.4 ps
-     - 96 to 115 ps
+     - 120.0, 87.4, 68.8 ps
+     - 96 to 116 ps
 
-The port budgets count from the mean clock arrival at the block's registers, so the SoC tree must be balanced to the block's insertion delay. The Liberty models give it for each clock as ``min_clock_tree_path`` and ``max_clock_tree_path``. The mean arrivals are from sign-off run 9, where the port registers of ``clk`` lay within 35.7 ps of the mean at SS (limit 62.5 ps), and the clock tree paths are from the SS model of the closing layout.
+The port budgets count from the mean clock arrival at the block's registers, so the SoC tree must be balanced to the block's insertion delay. The Liberty models give it for each clock as ``min_clock_tree_path`` and ``max_clock_tree_path``. The mean arrivals are from sign-off run 13, where the port registers of ``clk`` lay within 30.1 ps of the mean at SS (limit 62.5 ps), and the clock tree paths are from the SS model of the closing layout.
 
 Resets
 ------
@@ -95,7 +95,7 @@ Either reset may be asserted alone at any time. What the ports then show is give
 Port budgets
 ------------
 
-Every input goes to one register at the edge and every output comes from one, except ``arready``, ``awready`` and ``wready``, which drive the load enables of their channel's output registers. The budgets assume that each input is driven by a ``BUFx4`` cell and that each output drives 5 fF. The SoC share below is the external delay that the block's constraints allow, counted from the mean clock arrival at the block's registers. The slacks are the block's margin against those shares in sign-off run 9, setup at SS and hold at FF. An input's slack is taken where its path is the worst one into its register, which holds at SS setup for 554 of the 564 AXI inputs that are read, at FF hold for 553 of them, and for every other input.
+Every input goes to one register at the edge and every output comes from one, except ``arready``, ``awready`` and ``wready``, which drive the load enables of their channel's output registers. The budgets assume that each input is driven by a ``BUFx4`` cell and that each output drives 5 fF. The SoC share below is the external delay that the block's constraints allow, counted from the mean clock arrival at the block's registers. The slacks are the block's margin against those shares in sign-off run 13, setup at SS and hold at FF, as ``python3 scripts/port_slacks.py build/signoff/murex_dma`` prints them from the run's timing tables. An input's slack is taken where its path is the worst one into its register, which holds at SS setup for 554 of the 564 AXI inputs that are read, at FF hold for 553 of them, and for every other input.
 
 .. list-table:: Functional mode
    :header-rows: 1
@@ -108,47 +108,47 @@ Every input goes to one register at the edge and every output comes from one, ex
    * - ``m<n>_axi_*`` inputs
      - north (masters 0 and 1), east (masters 2 and 3)
      - 500 ps
-     - 324.4 ps
-     - 4.7 ps
+     - 342.2 ps
+     - 3.9 ps
    * - ``m<n>_axi_*`` outputs
      - north, east
      - 560 ps
-     - 251.2 ps
-     - 33.0 ps
+     - 315.7 ps
+     - 31.4 ps
    * - ``evt``
      - south
      - 680 ps
-     - 41.0 ps
-     - 5.4 ps
+     - 39.8 ps
+     - 4.7 ps
    * - ``irq_done``, ``irq_error``
      - south
      - 625 ps
-     - 379.8 ps
-     - 60.1 ps
+     - 397.9 ps
+     - 73.8 ps
    * - ``ring_in_*``
      - west
      - 2.25 ns
-     - 2,166.5 ps
-     - 8.5 ps
+     - 2,212.3 ps
+     - 9.3 ps
    * - ``ring_out_*``
      - west
      - 2.25 ns
-     - 2,419.7 ps
-     - 58.1 ps
+     - 2,402.0 ps
+     - 59.8 ps
    * - ``scan_in``, ``scan_out``
      - west
      - 500 ps, 560 ps
-     - 456.6 ps, 497.7 ps
-     - 5.2 ps, 40.9 ps
+     - 453.3 ps, 487.0 ps
+     - 4.1 ps, 38.3 ps
    * - ``rst_n``, ``ring_rst_n``
      - west
      - 500 ps and 2.25 ns, within a bound of one period of their clock, no hold check
-     - 387.7 ps, 2,576.3 ps
+     - 400.0 ps, 2,577.3 ps
      -
 
-In shift mode every port has 2.5 ns each way against the 10 ns clocks. The smallest setup slack of a port path there was 6,916.4 ps (``ring_in_frame`` at SS), and hold slacks equal the functional ones, since the minimum delays are the same.
+In shift mode every port has 2.5 ns each way against the 10 ns clocks. The smallest setup slack of a port path there was 6,962.3 ps (``ring_in_frame`` at SS), and hold slacks equal the functional ones, since the minimum delays are the same.
 
-``evt`` is the tightest budget, and the path from ``evt[57]`` is the worst functional setup path of the whole block at TT and FF. At SS one internal path between the event queues is worse (11.1 ps). The inputs have a minimum external delay of 0 and only a few ps of hold margin at FF, so the SoC must hold each input until the mean clock arrival at the block's registers.
+``evt`` is the tightest budget, and the path from ``evt[56]`` is the worst functional setup path of the whole block at TT and FF. At SS one internal path of controller 0's read engine is worse (27.5 ps). The worst hold path of the whole block at FF starts at an input, ``m2_axi_rid[2]`` (+3.9 ps). The inputs have a minimum external delay of 0 and only a few ps of hold margin at FF, so the SoC must hold each input until the mean clock arrival at the block's registers.
 
 The constant outputs (``arlen[7:2]``, ``arsize``, ``arburst``, ``awid``, ``awlen[7:2]``, ``awsize``, ``awburst``) never change outside reset, and the fabric may tie its side instead. Cache, protection and QoS attributes are not driven and are set by the fabric.
 
@@ -206,7 +206,7 @@ The block uses M1 to M7 for signals and M8 and M9 for power. The SoC routes no s
 
 The SoC grid must meet the block on these 16 M9 straps, either by M9 straps of its own at the same x positions and widths, which continue the block's mesh, or from the pad layer above. The LEF obstructs M8 and M9 over the whole die apart from the pin shapes, so no other M8 or M9 of the SoC may cross the block. The block's M8 straps are internal and not pins.
 
-Each rail may drop 3% of the supply from the SoC's source to the worst cell, and the levels share it. In sign-off run 9 the block's own static drop, fed ideally at its M9 pins at the typical corner's 0.7 V, was 1.65% (11.5 mV) on ``VSS`` and 1.52% (10.7 mV) on ``VDD``, both at a FIFO macro of controller 1. That leaves 1.35% on ``VSS`` and 1.47% on ``VDD`` (9.4 mV and 10.3 mV at 0.7 V) for the SoC grid up to the block's pins. The block's drop assumes 2 mW in each of its 12 SRAM macros, so it is an estimate.
+Each rail may drop 3% of the supply from the SoC's source to the worst cell, and the levels share it. In sign-off run 13 the block's own static drop, fed ideally at its M9 pins at the typical corner's 0.7 V, was 1.64% (11.5 mV) on ``VSS`` and 1.52% (10.6 mV) on ``VDD``, both at a FIFO macro of controller 1. That leaves 1.36% on ``VSS`` and 1.48% on ``VDD`` (9.5 mV and 10.4 mV at 0.7 V) for the SoC grid up to the block's pins. The block's drop assumes 2 mW in each of its 12 SRAM macros, so it is an estimate.
 
 Register ring
 -------------
@@ -223,18 +223,18 @@ A direct connection between the two instances is timed as below from the flat vi
      - Receiving block
      - Left for the wire and the ``ring_clk`` skew
    * - setup, SS
-     - clock to ``ring_out_*`` at most 294.5 ps
-     - setup at ``ring_in_*`` at most 303.6 ps
-     - 4,251 ps of the 5 ns period less 150 ps uncertainty
+     - clock to ``ring_out_*`` at most 282.8 ps
+     - setup at ``ring_in_*`` at most 257.7 ps
+     - 4,309 ps of the 5 ns period less 150 ps uncertainty
    * - hold, FF
-     - clock to ``ring_out_*`` at least 132.2 ps
-     - hold at ``ring_in_*`` at most 48.4 ps
-     - 75 ps after 8 ps uncertainty, with the receiver's clock later than the sender's
+     - clock to ``ring_out_*`` at least 131.3 ps
+     - hold at ``ring_in_*`` at most 44.5 ps
+     - 78 ps after 8 ps uncertainty, with the receiver's clock later than the sender's
 
 Scan
 ----
 
-There are 16 scan chains, with ``scan_in[i]`` and ``scan_out[i]`` as the ends of chain i. Chains 0 to 14 hold the ``clk`` domain and chain 15 the ``ring_clk`` domain, so no chain crosses clocks. In shift mode ``scan_en`` is high, every clock gate is open, both clocks run at 10 ns and every scan port has 2.5 ns each way. Every flip-flop drives its QN output into the chain, so a chain with an odd number of flip-flops delivers each bit inverted. The lengths below are from the scan shift flush of the own checks (``make scan-flush``) on the closing layout, which passed on all 16 chains and 14,538 flip-flops.
+There are 16 scan chains, with ``scan_in[i]`` and ``scan_out[i]`` as the ends of chain i. Chains 0 to 14 hold the ``clk`` domain and chain 15 the ``ring_clk`` domain, so no chain crosses clocks. In shift mode ``scan_en`` is high, every clock gate is open, both clocks run at 10 ns and every scan port has 2.5 ns each way. Every flip-flop drives its QN output into the chain, so a chain with an odd number of flip-flops delivers each bit inverted. The lengths below are from the scan shift flush of the own checks (``make scan-flush``) on the closing layout, which passed on all 16 chains and 14,537 flip-flops.
 
 .. list-table::
    :header-rows: 1
@@ -243,11 +243,11 @@ There are 16 scan chains, with ``scan_in[i]`` and ``scan_out[i]`` as the ends of
      - Clock
      - Flip-flops
      - ``scan_out`` against ``scan_in``
-   * - 0, 1, 3, 4, 6, 7, 9, 10, 12, 13
+   * - 0, 1, 2, 4, 5, 6, 8, 9, 10, 12, 13
      - ``clk``
      - 961 each
      - inverted
-   * - 2, 5, 8, 11, 14
+   * - 3, 7, 11, 14
      - ``clk``
      - 962 each
      - same polarity
@@ -291,7 +291,7 @@ Hand-off views
      - ``murex_dma.pins``
      - the pin script's input
 
-The LEF and the three Liberty models are released in the repository's ``views`` folder. Each starts with a comment line that names ``make views``, which generates it, and ``make views-release``, which copies a fresh build there. The sign-off check ``rebuilt`` requires the released files to equal those of the layout that it signs off (the LEF exactly, the Liberty within 1% or 0.5 ps). The released files are those that ``make views`` built from the closing layout. The ``rebuilt`` check of sign-off run 9 ran before that release and compared the files released earlier, which came from a build whose detailed route differed. It found the LEF equal to the closing layout's and failed on the three models, in which 1,446 (SS), 1,293 (TT) and 1,182 (FF) entries differed. Sign-off run 9 therefore gives no ``rebuilt`` result for the released models. A later layout is released with ``make views-release`` and ``signoff run`` given the same layout (``LAYOUT_DIR`` and ``-D layout``).
+The LEF and the three Liberty models are released in the repository's ``views`` folder. Each starts with a comment line that names ``make views``, which generates it, and ``make views-release``, which copies a fresh build there. The sign-off check ``rebuilt`` requires the released files to equal those of the layout that it signs off (the LEF exactly, the Liberty within 1% or 0.5 ps). The released files are those that ``make views`` built from the layout of the first build of the closing scripts (commit 0266d9f), and the clean build of that commit built them again equal: ``rebuilt`` found them equal in sign-off runs 13 and 14. A later layout is released with ``make views-release`` and ``signoff run`` given the same layout (``LAYOUT_DIR`` and ``-D layout``).
 
 Liberty models
 ~~~~~~~~~~~~~~
@@ -300,7 +300,7 @@ Each model is written by OpenSTA's ``write_timing_model`` from the functional co
 
 The functional models serve the shift mode as well, because ``scan_en`` is constant in both modes and every port path runs through the same registers and clock gates. No model was written from the shift constraints for the closing layout, and no figure of such a model is given here. The flat shift-mode timing of the scan ports agrees with the functional model as closely as the functional ports do (below).
 
-The comparison with flat timing of the same views at the same corner and mode showed two differences. The model's input arcs equal the flat figures exactly when neither side is derated, but ``write_timing_model`` sets the derates aside, so the models carry no on-chip variation, and a derate that the SoC applies to the instance does not reach setup and hold arcs. Each output has one table, of its latest path, and its pin carries the capacitance of the block's internal net, which the table counts again. The model's clock-to-output is therefore later than the flat one, so it is pessimistic for setup at the receiving register and optimistic for its hold.
+The comparison with flat timing of the same views at the same corner and mode showed two differences. The model's input arcs equal the flat figures to within 0.6 ps when neither side is derated, but ``write_timing_model`` sets the derates aside, so the models carry no on-chip variation, and a derate that the SoC applies to the instance does not reach setup and hold arcs. Each output has one table, of its latest path, and its pin carries the capacitance of the block's internal net, which the table counts again. The model's clock-to-output is therefore later than the flat one, so it is pessimistic for setup at the receiving register and optimistic for its hold.
 
 .. list-table:: Model less flat timing at the inputs, sign-off conditions (``BUFx4`` drivers, 5% derates), ps
    :header-rows: 1
@@ -311,34 +311,34 @@ The comparison with flat timing of the same views at the same corner and mode sh
      - Hold, SS
      - Hold, FF
    * - ``m0_axi_arready`` (AR)
-     - -25.0
-     - -17.1
-     - -18.9
-     - -8.4
+     - -23.6
+     - -16.7
+     - -19.3
+     - -8.5
    * - ``m0_axi_wready`` (W)
-     - -26.5
-     - -18.5
-     - -19.9
-     - -8.8
+     - -24.2
+     - -16.3
+     - -17.7
+     - -7.4
    * - ``m0_axi_rvalid``, ``rdata[0]``, ``rdata[127]`` (R)
-     - -23.4 to -17.4
-     - -16.3 to -13.3
-     - -21.0 to -16.3
-     - -9.8 to -7.6
+     - -17.1 to -12.5
+     - -13.3 to -10.5
+     - -17.9 to -16.9
+     - -8.2 to -7.1
    * - ``evt[0]``, ``evt[63]``
-     - -33.9 to -28.7
-     - -22.3 to -19.3
-     - -21.2 to -17.3
-     - -9.5 to -8.2
+     - -27.8
+     - -18.9 to -18.8
+     - -21.5 to -18.7
+     - -9.1 to -8.4
    * - ``ring_in_data[0]``, ``ring_in_frame``
-     - -22.1 to -18.7
-     - -12.7 to -11.4
-     - -11.2 to -11.1
-     - -5.6 to -5.3
+     - -19.1 to -16.8
+     - -10.9 to -9.8
+     - -11.8 to -11.2
+     - -5.6 to -5.4
    * - ``scan_in[0]``, ``scan_in[15]`` (shift)
-     - -18.0 to -8.6
+     - -16.2 to -8.1
      - not run
-     - -17.0 to -15.7
+     - -18.3 to -15.5
      - not run
 
 .. list-table:: Model less flat clock-to-output, sign-off conditions, ps
@@ -350,41 +350,41 @@ The comparison with flat timing of the same views at the same corner and mode sh
      - Earliest, SS
      - Earliest, FF
    * - ``m0_axi_arvalid``, ``araddr[39]`` (AR)
-     - +12.7 to +25.7
-     - +8.7 to +15.1
-     - +30.4 to +41.6
-     - +18.2 to +24.2
+     - +11.1 to +23.5
+     - +8.1 to +14.1
+     - +28.6 to +37.7
+     - +17.6 to +22.9
    * - ``m0_axi_wvalid``, ``wdata[0]``, ``wdata[127]`` (W)
-     - +11.4 to +29.5
-     - +8.2 to +16.7
-     - +27.3 to +40.5
-     - +16.8 to +23.4
+     - +10.4 to +25.0
+     - +8.0 to +14.9
+     - +26.1 to +36.7
+     - +16.5 to +21.5
    * - ``m0_axi_rready`` (R)
-     - +29.8
-     - +16.5
-     - +46.0
-     - +26.2
+     - +28.5
+     - +15.8
+     - +38.9
+     - +23.2
    * - ``irq_done[0]``, ``irq_error``
-     - +11.3 to +40.8
-     - +8.2 to +23.4
-     - +24.9 to +51.2
-     - +15.5 to +28.6
+     - +9.7 to +38.6
+     - +7.6 to +22.4
+     - +22.0 to +49.4
+     - +14.0 to +27.6
    * - ``ring_out_data[0]``, ``ring_out_frame``
-     - +7.8 to +22.1
-     - +4.1 to +11.1
-     - +13.6 to +23.2
-     - +7.8 to +12.6
+     - +7.5 to +22.9
+     - +3.7 to +11.4
+     - +13.2 to +24.5
+     - +7.5 to +13.0
    * - ``scan_out[0]``, ``scan_out[15]`` (shift)
-     - +10.2 to +12.9
+     - +9.3 to +11.3
      - not run
-     - +17.8 to +27.2
+     - +12.5 to +26.4
      - not run
 
-Without drivers and derates the input arcs agree within 0.05 ps at SS, TT and FF, and the model's clock-to-output is 6 to 41 ps later than flat for the latest path and 10 to 56 ps for the earliest. The shift mode was compared at SS only. The SoC should therefore time the paths to and from the block's ports flat, with each instance's netlist and SPEF, or add the figures above as margin: 34 ps to the setup and hold requirements of the inputs and 52 ps to the hold of paths from the outputs at SS (23 ps and 29 ps at FF). The figures hold for the ports compared, and others may differ somewhat.
+Without drivers and derates the input arcs agree within 0.6 ps at SS, TT and FF (``m0_axi_rdata[0]`` at SS differs by 0.6 ps, every other input by 0.4 ps or less), and the model's clock-to-output is 6 to 41 ps later than flat for the latest path and 10 to 56 ps for the earliest. The shift mode was compared at SS only. The SoC should therefore time the paths to and from the block's ports flat, with each instance's netlist and SPEF, or add the figures above as margin: 28 ps to the setup and hold requirements of the inputs and 50 ps to the hold of paths from the outputs at SS (19 ps and 28 ps at FF). The figures hold for the ports compared, and others may differ somewhat.
 
 The comparison is run after ``make views`` with ``sta -no_init -exit scripts/compare_views.tcl`` and ``LAYOUT_DIR``, ``VIEW_CORNER``, ``VIEW_MODE``, ``KIT_DIR`` and ``FLOW_HOME`` set. At the SoC's sign-off the block is named under ``[[macro]]`` with the released LEF, the GDS and the three models by corner (``signoff help levels``).
 
 Estimates
 ---------
 
-These figures rest on the typical-only SRAM views, which carry a 10% derate, or on assumed figures, and are estimates: the block's static IR drop (2 mW assumed for each SRAM macro), its power (57.4 mW at TT on the workload run, 48.3 mW of it in the macros), and every internal timing figure of a path to or from an SRAM pin, among them the hold margin of those paths at FF (+4.2 ps, at an address pin of parameter RAM bank 0). The block's worst hold margin at FF (+4.0 ps, on a scan path between two flip-flops) does not touch a macro. The power and hold figures are from sign-off run 9. The port budgets, the port arcs of the Liberty models, the clock arrivals and the ring and scan figures do not depend on them.
+These figures rest on the typical-only SRAM views, which carry a 10% derate, or on assumed figures, and are estimates: the block's static IR drop (2 mW assumed for each SRAM macro), its power (57.4 mW at TT on the workload run, 48.3 mW of it in the macros), and every internal timing figure of a path to or from an SRAM pin, among them the hold margin of those paths at FF (+4.3 ps, at a write data pin of a FIFO macro of controller 3). The block's worst hold margin at FF (+3.9 ps, from the input ``m2_axi_rid[2]`` to its register) does not touch a macro. The power and hold figures are from sign-off run 13. The port budgets, the port arcs of the Liberty models, the clock arrivals and the ring and scan figures do not depend on them.

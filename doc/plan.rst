@@ -447,7 +447,7 @@ Each scan chain keeps its flip-flops and is walked again after the tree, with a 
      - 60 ps at TT (limit)
      -
 
-The hold margins are taken from what the flow's estimate overstates the routed slack by at FF, endpoint by endpoint, on the previous layout. After the tree, 95% of the endpoints lost at most 3.9 ps to routing, so the tree stage repairs to 4 ps. The global route stage repairs to 5 ps, which covers 94% of the endpoints. Routing then takes up to 8.5 ps from 1% of them, so the finishing stage repairs hold again on its own extracted parasitics, where the worst hold endpoint at FF matched sign-off's to 0.05 ps. It takes a cell of each path under 4 ps to its slower Vt twin of the same footprint and metal (SLVT to LVT, LVT to RVT), nearest the endpoint first and the launching flip-flop last, and keeps a swap only where setup keeps its slack or 4 ps. No cell moves and no wire changes. Setup is mended the same way after it: sign-off read setup 5.3 ps worse than the finishing stage's parasitics on the closing layout of commit 85eed34, so each path under 10 ps at SS takes cells of its data stages, from the endpoint back, to their faster twin (LVT to SLVT), where hold keeps 4 ps. The budget is 3,500 hold cells, most on scan steps between regions, against 9,828 on the previous tree. Should the first whole sign-off run on the flow's layout still find a hold miss, ``make signoff`` runs the hold ECO (``make eco-vt``), which makes the same kind of swap on the cells of sign-off's hold paths under 4 ps, and a second whole run judges the layout after it.
+The hold margins are taken from what the flow's estimate overstates the routed slack by at FF, endpoint by endpoint, on the previous layout. After the tree, 95% of the endpoints lost at most 3.9 ps to routing, so the tree stage repairs to 4 ps. The global route stage repairs to 5 ps, which covers 94% of the endpoints. Routing then takes up to 8.5 ps from 1% of them, so the finishing stage repairs hold again on its own extracted parasitics, where the worst hold endpoint at FF matched sign-off's to 0.05 ps. It takes a cell of each path under 4 ps to its slower Vt twin of the same footprint and metal (SLVT to LVT, LVT to RVT), nearest the endpoint first and the launching flip-flop last, and keeps a swap only where setup keeps its slack or 4 ps. No cell moves and no wire changes. Setup is mended the same way after it: sign-off read setup 5.3 ps worse than the finishing stage's parasitics on the closing layout of commit 85eed34, so each path under 10 ps at SS takes cells of its data stages, from the endpoint back, to their faster twin (LVT to SLVT), where hold keeps 4 ps. Last, the driver of each net whose loads break Liberty's max_transition at SS takes its faster twin in the same way (``flow/slew_vt.tcl``): on the closing layout one placement repair buffer drove 55 loads to 322.2 ps against 320 ps, and after its swap the worst of them read 311.1 ps. The budget is 3,500 hold cells, most on scan steps between regions, against 9,828 on the previous tree. Should the first whole sign-off run on the flow's layout still find a hold miss, ``make signoff`` runs the hold ECO (``make eco-vt``), which makes the same kind of swap on the cells of sign-off's hold paths under 4 ps, and a second whole run judges the layout after it.
 
 Budgets
 -------
@@ -477,7 +477,7 @@ Budgets
      - about 21 gate levels, 875 ps
      - port register 50 ps, detect and enable 2 levels, prioritizer 7, set map 6, bypass and arbiter 4, address mux 2, at 35 ps a level, wire 40 ps, hold buffers 50 ps, against 1,155 ps after uncertainty and a 55 ps macro setup, an estimate
    * - Cells
-     - 59,946 at synthesis
+     - 59,561 at synthesis
      - about 11,400 a controller and 14,400 for the rest (Size, below), 3,500 hold cells (Clock structure, above) and about 3,000 clock and repair buffers
    * - Pins
      - 820 north, 820 east, 69 south, 55 west
@@ -521,7 +521,7 @@ The bench prints ``FIGURE event_latency_cycles``, the largest latency of an even
 Size
 ~~~~
 
-The planned size is the frozen netlist with ``NUM_TC`` = 4: 59,946 standard cells, all LVT, and the 12 macros (59,958 instances, 8,805 um2 of standard cells, in the synthesis report of the ``make signoff`` build of commit d03527b, on the RTL of commit 664681c). Synthesis keeps registers out of the read ports of small arrays, so that every register keeps its RTL name; the earlier netlist of the same RTL, with such registers merged into read ports, had 63,178 cells and 96 flip-flops without an RTL name. The same synthesis also makes a quick mapping of every unit alone, without flattening, and that report gives the split. It counts 84,352 standard cells. The flat netlist has 29% fewer, because it shares logic across unit boundaries and maps it for delay into larger cells. Flip-flops keep their unit's name in the flat netlist, so their count there is exact. The table is printed by ``python3 scripts/unit_sizes.py build/flow/reports build/flow/synth.v``.
+The planned size is the frozen netlist with ``NUM_TC`` = 4: 59,561 standard cells, all LVT, and the 12 macros (59,573 instances, 8,781 um2 of standard cells, in the synthesis report of the clean build of commit 0a5a3f8, on the RTL of commit 664681c). Synthesis keeps registers out of the read ports of small arrays, so that every register keeps its RTL name, and keeps the RTL's encoding of every state machine; the netlist with the ring bridge's state machine recoded one-hot had 59,946 cells, and the earlier netlist with registers merged into read ports 63,178 cells and 96 flip-flops without an RTL name. The same synthesis also makes a quick mapping of every unit alone, without flattening, and that report gives the split. It counts 84,348 standard cells. The flat netlist has 29% fewer, because it shares logic across unit boundaries and maps it for delay into larger cells. Flip-flops keep their unit's name in the flat netlist, so their count there is exact. The table is printed by ``python3 scripts/unit_sizes.py build/flow/reports build/flow/synth.v``.
 
 .. list-table::
    :header-rows: 1
@@ -555,11 +555,11 @@ The planned size is the frozen netlist with ``NUM_TC`` = 4: 59,946 standard cell
      - 2.1%
      - 266
    * - ring bridge and node
-     - 840
+     - 835
      - 1.0%
-     - 206
+     - 205
    * - submission arbiter
-     - 442
+     - 443
      - 0.5%
      - 32
    * - parameter RAM (four macros), reset synchronizers and top level
@@ -567,15 +567,15 @@ The planned size is the frozen netlist with ``NUM_TC`` = 4: 59,946 standard cell
      - under 0.1%
      - 7
    * - total
-     - 84,352
+     - 84,348
      - 100%
-     - 14,538
+     - 14,537
 
 Taken in these shares, each controller holds about 11,400 cells of the netlist and the rest of the block about 14,400. The first estimate of 7,000 a controller and 15,000 for the rest was low on the controllers, whose request entries alone (four read and eight write entries) took 5,543 of those cells in each in the earlier netlist.
 
 ``NUM_TC`` stays at 4, the planned value of the accepted range of 3 to 5. The requirements put masters 0 and 1 on the north edge and 2 and 3 on the east edge and count 12 macros, two FIFO macros for each of four controllers, and the block's bandwidth is four beats a cycle each way. Three controllers would come to about 48,600 cells at synthesis, nearer the requirements' estimate of about 50,000 placed cells, but they would drop a master, two macros and a quarter of the bandwidth. The estimate is therefore exceeded, and the count above is the planned size.
 
-The closing layout (the ``make signoff`` of commit 61e617e, sign-off run 9) has 67,950 placed cells, without taps, fill and macros: 59,735 of the netlist and its resizing, 3,632 hold cells, 989 copies of clock gates and 754 clock buffers, 2,168 repair buffers, 656 input port buffers and 16 scan output buffers (``scripts/cell_census.tcl``). The second layout had 79,103, with 9,925 hold cells.
+The closing layout (the routed layout of the clean ``make signoff`` of commit 0266d9f, ``runs/signoff_run13.rst``) has 67,638 placed cells, without taps, fill and macros: 59,356 of the netlist and its resizing, 3,765 hold cells, 972 copies of clock gates and 731 clock buffers, 2,142 repair buffers, 656 input port buffers and 16 scan output buffers (``scripts/cell_census.tcl``). The layout of commit 61e617e had 67,950 with 3,632 hold cells, and the second layout 79,103 with 9,925.
 
 Models
 ------

@@ -24,7 +24,7 @@ The RAM is four ``fakeram7_128x64`` macros, each behind an ``sram_128x64`` wrapp
      - 218 ps
      - 218 ps
 
-A read at edge t loads the update register at t+1 and the next-set register at t+2, and the set is written back to all four banks at t+3. That is 3 cycles from read to write-back, against the bound of 4. A read of a set whose write-back is still pending takes the next-set register through the forwarding mux. A link reload writes each bank's output straight back into the same bank, and a 32-bit configuration write is a read-modify-write of the whole set, since the banks have no write mask. The pipeline and its slot rules are specified in the Murex-DMA plan, section Request pipeline. The testbench measures the read to write-back distance at the banks' pins on every set access and reports it as ``FIGURE set_writeback_cycles``: 3 cycles in every bench run of sign-off run 9 on the closing layout, where the bench fails above 4.
+A read at edge t loads the update register at t+1 and the next-set register at t+2, and the set is written back to all four banks at t+3. That is 3 cycles from read to write-back, against the bound of 4. A read of a set whose write-back is still pending takes the next-set register through the forwarding mux. A link reload writes each bank's output straight back into the same bank, and a 32-bit configuration write is a read-modify-write of the whole set, since the banks have no write mask. The pipeline and its slot rules are specified in the Murex-DMA plan, section Request pipeline. The testbench measures the read to write-back distance at the banks' pins on every set access and reports it as ``FIGURE set_writeback_cycles``: 3 cycles in every bench run of sign-off run 13 on the closing layout, where the bench fails above 4.
 
 Data FIFOs
 ----------
@@ -48,10 +48,10 @@ Results
    * - Event to request of an idle transfer controller
      - at most 7 cycles
      - 6 cycles
-     - bench ``test=latency`` in sign-off run 9
+     - bench ``test=latency`` in sign-off run 13
    * - Submission interval, back-to-back requests to idle controllers
      - one request every 2 cycles
      - 2.000 cycles
-     - bench ``test=latency`` in sign-off run 9
+     - bench ``test=latency`` in sign-off run 13
 
 The forwarding and write-back rules of the four-bank pipeline were checked beforehand with the request pipeline model (Murex-DMA plan, section Models). Timing of the bank read path rests on the typical-only view of the macro with a 10% derate, so it is an estimate.

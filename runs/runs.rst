@@ -7,7 +7,7 @@ The RTL and script columns give the commit that each run was built from. Where a
 
 Place 1 and place 2 ran on the RTL of a7ae685. Synthesis of that RTL gives their 69,440 cells with the synthesis script of a7ae685 and their 63,479 cells with that of 2ae2fd7, while the RTL of b2d7f06 gives 63,381. The RTL of place 4 was committed in 664681c eleven minutes after the run began, and synthesis of 664681c with the script of 2ae2fd7 reproduces its netlist byte for byte. Every later run starts from that netlist, so all of them are on 664681c, the frozen RTL.
 
-``make pictures`` draws the placed cells by unit and the global-route congestion of a database (``PICTURE_DB``, by default ``build/flow/grt.odb``) into ``build/pictures``. A routed layout's pictures are kept here as ``units_RUN.png`` and ``congestion_RUN.png`` under the name of its row (``units_route2.png``), and the closing layout's as ``units_closing.png`` and ``congestion_closing.png``. Those two were drawn from the global route of the first closing build, whose placed database is byte for byte that of the closing build, and whose tree and global route differ from it only in the numbering of the 12 macro clock nets (:doc:`signoff_run9`). ``final_closing.png`` is the closing build's routed layout.
+``make pictures`` draws the placed cells by unit and the global-route congestion of a database (``PICTURE_DB``, by default ``build/flow/grt.odb``) into ``build/pictures``. A routed layout's pictures are kept here as ``units_RUN.png`` and ``congestion_RUN.png`` under the name of its row (``units_route2.png``), and the closing layout's as ``units_closing.png`` and ``congestion_closing.png``. Those two and ``final_closing.png``, the routed layout, are of the closing build of commit 0266d9f (:doc:`signoff_run13`).
 
 .. list-table::
    :header-rows: 1
@@ -298,3 +298,36 @@ Place 1 and place 2 ran on the RTL of a7ae685. Synthesis of that RTL gives their
      - 0 (router), clean (deck, 51 of 252 windows)
      - 10,989
      - :doc:`signoff_run9`
+   * - first build of the kept encoding (sign-off 12)
+     - 664681c
+     - 0a5a3f8, clean checkout, flow to the views; finishing stage again with e0d18af
+     - whole sign-off run on the flow's layout, not recorded: SIGNOFF PASS (the first finishing stage failed ``electrical`` on 10 pins)
+     - +27.5
+     - 0
+     - +3.9
+     - 0
+     - 0 (router), clean (deck, 51 of 252 windows)
+     - 10,969
+     - :doc:`signoff_run13`
+   * - closing build (sign-off 13)
+     - 664681c
+     - 0266d9f, clean checkout, ``make signoff``
+     - whole recorded sign-off run on the flow's layout: SIGNOFF PASS, 29 checks, ``rebuilt`` equal
+     - +27.5
+     - 0
+     - +3.9
+     - 0
+     - 0 (router), clean (deck, 51 of 252 windows)
+     - 10,969
+     - :doc:`signoff_run13`
+   * - sign-off 14
+     - 664681c
+     - 0266d9f, same build
+     - whole sign-off run with the release bars: SIGNOFF PASS, 30 checks, record 19 of 19 equal
+     - +27.5
+     - 0
+     - +3.9
+     - 0
+     - 0 (router), clean (deck, 51 of 252 windows)
+     - 10,969
+     - :doc:`signoff_run13`
