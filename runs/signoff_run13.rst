@@ -121,6 +121,36 @@ Sign-off run 14, the release run on the same layout::
 
 Its figures equalled run 13's. ``make signoff`` took 2 h 52 min in all, with 27.6 GB at its peak (routing), and ended with status 0.
 
+Worst paths of runs 13 and 14, both modes, each at its corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Corner
+     - Slack
+     - Path
+   * - setup, functional
+     - SS
+     - +27.5 ps
+     - ``g_tc[0].controller.reader.response_id[2]_reg/QN`` to ``g_tc[0].controller.reader.generator.array_index[15]_reg/D``
+   * - setup, functional
+     - FF
+     - +268.3 ps
+     - ``evt[56]`` to ``events.missed_any_reg/D``
+   * - hold, both modes
+     - SS
+     - +9.2 ps
+     - ``evt[61]`` to ``events.evt_previous[61]_reg/D``
+   * - hold, both modes
+     - FF
+     - +3.9 ps
+     - ``m2_axi_rid[2]`` to ``g_tc[2].controller.reader.response_id[2]_reg/D``
+
+``final_closing.png`` is the routed layout of this build, ``units_closing.png`` its placed cells by unit and ``congestion_closing.png`` its global-route congestion (``make pictures`` on its ``grt.odb``).
+
+.. image:: final_closing.png
+
 Own checks
 ----------
 
