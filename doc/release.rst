@@ -5,6 +5,16 @@ Release 1.0 hands ``murex_dma``, the event-triggered parameter-set DMA controlle
 
 Release 1.0 is commit 0266d9f. It is made from the closing layout, the flow's own layout of the clean ``make signoff`` of that commit, whose last sign-off step is ``signoff run --release``. Its figures are those of that build's recorded sign-off run (sign-off run 13, ``runs/signoff.csv``), of its release run (sign-off run 14), both recorded in ``runs/signoff_run13.rst``, and of the own checks on that layout. Both runs gave SIGNOFF PASS, and every own check passed, so release 1.0 is signed off. An earlier version of this note named commit c49e32b as release 1.0 without a sign-off; that commit is replaced by this one.
 
+Rebuild of release 1.0
+----------------------
+
+A clean build of release 1.0 does not repeat it. A later ``make signoff`` of commit c405e49, whose flow equals that of 0266d9f, in a fresh clone with an empty build folder and 14 back-end threads, on a machine of the same kind (15 cores, 48 GB), took 1 h 55 min and exited 2. Its recorded run and its ``--release`` run both gave ``SIGNOFF FAIL murex_dma (not signed off)``, each failing two checks:
+
+- ``rebuilt``, 1 of 4 items: the SS, TT and FF models differ from the released ones in 2,091, 1,911 and 1,793 entries, for example the ``m0_axi_arready`` rise constraint at SS, -30.67121 against -29.14307 ps; the LEF is equal.
+- ``clocks``, 14 of 16 items: the clock-pin slew at TT read 62.29 ps against 60 ps, at ``completion.null_bits[28]_reg/CLK``, in the functional and the shift mode, 5 of 14,537 pins over.
+
+Every other check passed, the own checks too: setup +28.5 ps, hold +4.0 ps, power 57.36 mW, 67,638 cells. Its placement mirrored 19,254 cells (the release's builds 19,255 and 19,254), its first global route came to 593,603 um as in the release's builds and its second to 603,662 um against 603,652, its detailed route took 8 iterations against 7, and its finishing stage made 127 hold swaps against 113 and no slew swap against one. Its databases equal the release builds' up to placement (MD5 of ``place.odb`` 004ffb9a0e07, the closing build's) and part at the tree stage (``cts.odb`` c111e4f1030a against b73916afe1e2). Two runs of the tree stage on the closing build's placement database gave equal databases after every step up to ``optimize_mirroring`` and different ones after it, one of them c111e4f1030a. So the statement above, that a clean build of the release commit gives SIGNOFF PASS, held for the project's two builds only and does not hold for release 1.0 in general. Release 1.1 is to mend this.
+
 Contents
 --------
 

@@ -10,6 +10,8 @@ This is release 1.0 (`doc/release.rst`), commit 0266d9f. The commits after it ch
 
 **Signed off: SIGNOFF PASS from a clean build.** The clean `make signoff` of commit 0266d9f gave SIGNOFF PASS in its recorded run 13 (29 checks passed, the record written) and in its release run 14 (30 checks passed, its figures equal to the record), and every own check passed on its layout. The released LEF and Liberty models, built from a first build of the same scripts, equal those of this build (`rebuilt`). `signoff/pending` is empty.
 
+**A clean build of release 1.0 does not repeat it.** A later `make signoff` of commit c405e49, whose flow equals that of 0266d9f, in a fresh clone with an empty build folder and 14 back-end threads, on a machine of the same kind (15 cores, 48 GB), took 1 h 55 min and exited 2: its recorded run and its `--release` run both gave SIGNOFF FAIL, each failing two checks. `rebuilt` passed 1 of 4 items: the SS, TT and FF models differ from the released ones in 2,091, 1,911 and 1,793 entries (for example `m0_axi_arready` rise constraint -30.67 against -29.14 ps at SS), the LEF is equal. `clocks` passed 14 of 16 items: the clock-pin slew read 62.29 ps at TT against 60 ps at `completion.null_bits[28]_reg/CLK` in both modes, 5 of 14,537 pins over. Every other check and own check passed (setup +28.5 ps, hold +4.0 ps, 57.36 mW, 67,638 cells). That build's databases equal the release builds' up to placement (MD5 004ffb9a0e07 of `place.odb`) and part at the tree stage (c111e4f1030a against b73916afe1e2 of the closing build); two runs of the tree stage on the closing build's placement database here gave equal databases up to its `optimize_mirroring` and different ones after it, one of them c111e4f1030a. So the statement above, that a clean build of the release commit gives SIGNOFF PASS, does not hold for release 1.0: it held for the project's two builds only. Release 1.1 is to mend this (`doc/release.rst`).
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Transfer controller throughput | at least 0.95 beats a cycle | 1.000 | sign-off run 13, bench `test=workload` |
