@@ -35,6 +35,8 @@ test:
 # A sign-off run keeps a line of its own, because make -n runs every line that holds $(MAKE); its
 # status is kept in a file so that the own checks still run after a failed sign-off.
 signoff:
+	@mkdir -p build/signoff
+	scripts/machine.sh $(FLOW_THREADS) $(BACKEND_THREADS) $(VIEW_THREADS) $(CI_CORES) >build/signoff/machine.txt && cat build/signoff/machine.txt
 	$(MAKE) finish
 	$(MAKE) views LAYOUT_DIR=$(FLOW_DIR)
 	@mkdir -p build/signoff

@@ -10,10 +10,10 @@ CHECK_MODELS = $(CHECKS_DIR)/cells.v tb/models/fakeram7_128x64.sv tb/models/fake
 # the chains as stitched before the tree, or as ordered again after it
 CHECK_CHAINS = $(if $(filter stitch place global_place,$(notdir $(basename $(CHECK_DB)))),$(FLOW_DIR)/scan_chains.txt,$(FLOW_DIR)/scan_chains_cts.txt)
 
-.PHONY: scan-flush reset-xsim vt-mix withdrawn own-checks checks-tests
+.PHONY: scan-flush reset-xsim vt-mix withdrawn spare-cells own-checks checks-tests
 
 # what the sign-off command does not measure
-own-checks: scan-flush reset-xsim vt-mix withdrawn flow-check
+own-checks: scan-flush reset-xsim vt-mix withdrawn flow-check spare-cells
 
 # simulation models of the kit cells, from the typical Liberty of the flavours in use (RVT for the hold ECO)
 $(CHECKS_DIR)/cells.v: $(call src,scripts/cell_models.py checks.mk) $(KIT_DIR)/macros.txt
@@ -48,6 +48,12 @@ vt-mix: $(CHECK_NETLIST)
 withdrawn: $(CHECK_NETLIST)
 	scripts/check_withdrawn $(CHECK_NETLIST)
 
+# the spare cells by group and their distance to the registers of their unit (the plan, section Spare cells)
+spare-cells: $(call src,scripts/spare_cells.tcl flow/spares.tcl) $(CHECK_DB)
+	@mkdir -p $(CHECKS_DIR)
+	set -o pipefail; CHECK_DB=$(CHECK_DB) $(OPENROAD) -no_init -exit scripts/spare_cells.tcl 2>&1 \
+		| grep "^spare_cells:" | tee $(CHECKS_DIR)/spare_cells.txt
+
 # each check must fail on its bad input, with its own verdict rather than a crash
 checks-tests: $(FLOW_DIR)/synth.v $(CHECK_NETLIST) $(CHECK_MODELS)
 	sh tests/cases/checks_broken_chain.sh $(CHECK_NETLIST) $(CHECKS_DIR)/broken_chain.v
@@ -62,4 +68,9 @@ checks-tests: $(FLOW_DIR)/synth.v $(CHECK_NETLIST) $(CHECK_MODELS)
 	python3 scripts/hold_missed.py tests/cases/hold_missed_report.json
 	python3 scripts/hold_missed.py tests/cases/hold_met_report.json; test $$? = 1
 	python3 scripts/hold_missed.py tests/cases/no_report.json; test $$? = 2
-	@echo "checks-tests: scan_flush, reset_xsim and vt_mix fail on their bad inputs, and hold_missed tells a miss, a pass and no report apart"
+	! CHECK_DB=$(FLOW_DIR)/stitch.odb $(OPENROAD) -no_init -exit scripts/spare_cells.tcl >$(CHECKS_DIR)/spare_cells_bad.txt 2>&1
+	grep "^spare_cells: FAIL no spare cells" $(CHECKS_DIR)/spare_cells_bad.txt
+	! KIT_DIR=$(KIT_DIR) FLOW_THREADS=4 SLEW_DB=$(CHECK_DB) SLEW_REPORT=$(CHECKS_DIR)/clock_slew_bad.rpt SLEW_WIRES=extract SLEW_LIMIT=20 \
+		$(OPENROAD) -no_init -exit flow/clock_slew.tcl >$(CHECKS_DIR)/clock_slew_bad.txt 2>&1
+	grep "^clock_slew: FAIL" $(CHECKS_DIR)/clock_slew_bad.txt
+	@echo "checks-tests: scan_flush, reset_xsim, vt_mix, spare_cells and clock_slew fail on their bad inputs, and hold_missed tells a miss, a pass and no report apart"

@@ -64,7 +64,7 @@ $(FLOW_DIR)/stitch.odb: $(call src,flow/stitch.tcl flow/scan_common.tcl) $(FLOW_
 
 place: $(FLOW_DIR)/place.odb
 
-$(FLOW_DIR)/place.odb: $(call src,flow/place.tcl scripts/layout_image.py) $(FLOW_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/stitch.odb
+$(FLOW_DIR)/place.odb: $(call src,flow/place.tcl flow/spares.tcl flow/mirror.tcl scripts/layout_image.py) $(FLOW_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/stitch.odb
 	$(call stage,place,$(OPENROAD) -no_init -exit flow/place.tcl)
 
 

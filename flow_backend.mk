@@ -3,26 +3,44 @@ BACKEND_THREADS ?= 14
 # detailed routing stops after this many iterations, clean or not
 ROUTE_ITERATIONS ?= 12
 BACKEND_ENV = FLOW_THREADS=$(BACKEND_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) PYTHON_EXE=$(PYTHON_EXE)
-BACKEND_COMMON = $(FLOW_COMMON) $(CONSTRAINTS) $(call src,flow/clock_report.tcl)
+BACKEND_COMMON = $(FLOW_COMMON) $(CONSTRAINTS) $(call src,flow/clock_report.tcl flow/mirror.tcl)
+
+# The clock-pin slew at TT against the plan's leaf target (the plan, section Clock structure), after the
+# tree on estimated wires and after routing and finishing on extracted ones. A stage whose layout reads
+# over it has its output set aside as FILE.over_target, and the flow stops.
+# $(1) stage, $(2) database, $(3) estimate or extract, $(4) target in ps, $(5) the stage's output
+CTS_SLEW_TARGET ?= 44
+LEAF_SLEW_TARGET ?= 54
+define clock_slew
+	@echo "flow: $(1)_slew"
+	@$(FLOW_ENV) $(BACKEND_ENV) FLOW_THREADS=4 SLEW_DB=$(2) SLEW_REPORT=$(FLOW_DIR)/reports/$(1)_clock_slew.rpt \
+		SLEW_WIRES=$(3) SLEW_LIMIT=$(4) /usr/bin/time -f "$(1)_slew %e s %M kB" -a -o $(FLOW_DIR)/logs/times.txt \
+		$(OPENROAD) -no_init -exit flow/clock_slew.tcl >$(FLOW_DIR)/logs/$(1)_slew.log 2>&1 \
+		|| { tail -30 $(FLOW_DIR)/logs/$(1)_slew.log; mv $(5) $(5).over_target; exit 1; }
+	@grep "^clock_slew:" $(FLOW_DIR)/logs/$(1)_slew.log
+endef
 
 .PHONY: cts route finish eco eco-vt views views-release
 
 cts: $(FLOW_DIR)/cts.odb
 
-$(FLOW_DIR)/cts.odb: $(call src,flow/cts.tcl flow/clock_leaves.tcl flow/restitch.tcl flow/scan_common.tcl) $(BACKEND_COMMON) $(FLOW_DIR)/place.odb
+$(FLOW_DIR)/cts.odb: $(call src,flow/cts.tcl flow/clock_leaves.tcl flow/restitch.tcl flow/scan_common.tcl flow/clock_slew.tcl) $(BACKEND_COMMON) $(FLOW_DIR)/place.odb
 	$(call stage,cts,$(OPENROAD) -no_init -exit flow/cts.tcl,$(BACKEND_ENV))
+	$(call clock_slew,cts,$(FLOW_DIR)/cts.odb,estimate,$(CTS_SLEW_TARGET),$(FLOW_DIR)/cts.odb)
 
 route: $(FLOW_DIR)/route.odb
 
-$(FLOW_DIR)/route.odb: $(call src,flow/route.tcl) $(BACKEND_COMMON) $(FLOW_DIR)/cts.odb
+$(FLOW_DIR)/route.odb: $(call src,flow/route.tcl flow/clock_slew.tcl) $(BACKEND_COMMON) $(FLOW_DIR)/cts.odb
 	$(call stage,route,$(OPENROAD) -no_init -exit flow/route.tcl,$(BACKEND_ENV))
+	$(call clock_slew,route,$(FLOW_DIR)/route.odb,extract,$(LEAF_SLEW_TARGET),$(FLOW_DIR)/route.odb)
 
 # the finishing stage writes final.odb, final.def, final.v, final.gds and the picture
 finish: $(FLOW_DIR)/final.gds
 
-$(FLOW_DIR)/final.gds: $(call src,flow/finish.tcl flow/hold_vt.tcl flow/setup_vt.tcl flow/slew_vt.tcl flow/eco_vt.tcl flow/stream.py scripts/layout_image.py) $(BACKEND_COMMON) $(FLOW_DIR)/route.odb
+$(FLOW_DIR)/final.gds: $(call src,flow/clock_slew.tcl flow/finish.tcl flow/hold_vt.tcl flow/setup_vt.tcl flow/slew_vt.tcl flow/eco_vt.tcl flow/stream.py scripts/layout_image.py) $(BACKEND_COMMON) $(FLOW_DIR)/route.odb
 	$(call stage,finish,$(OPENROAD) -no_init -exit flow/finish.tcl,$(BACKEND_ENV))
 	$(call stage,finish_swaps,$(OPENROAD) -no_init -exit flow/eco_vt.tcl,$(BACKEND_ENV) LAYOUT_DIR=$(FLOW_DIR) VT_LIST="$(FLOW_DIR)/reports/final_hold_vt.txt $(FLOW_DIR)/reports/final_setup_vt.txt $(FLOW_DIR)/reports/final_slew_vt.txt")
+	$(call clock_slew,final,$(FLOW_DIR)/final.odb,extract,$(LEAF_SLEW_TARGET),$(FLOW_DIR)/final.gds)
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.gds ;
 

@@ -421,7 +421,14 @@ Every register is therefore placed two cells below the leaves of the tree (``flo
      - a buffer beside the leaf buffer
      - a leaf buffer for each region
 
-A region is at most 20 um on its longer side and carries at most 24 loads, where a gate's clock pin counts as five flip-flops (2.1 fF against 0.46 fF). A gate with sinks in several regions gets a copy in each, placed at the centre of its sinks and sized from ``ICGx1`` to ``ICGx5`` by its load. The copies share the gate's clock and enable, and take the test enable from the scan enable branch of their own region, so the netlist stays equal to the synthesized one (sign-off's ``equiv`` check passed on the tree-stage database of attempt F of the clock structure record). The tree builder then balances only the first cells, about 1,300 of them, and the nets below them are kept out of it. The tree runs from a ``BUFx12`` root with clock wires estimated on M5, and every clock driver whose pins see more than 52 ps at SS is taken one size up, for the 60 ps limit at TT. The four banks and eight FIFO macros take their clock from a ``BUFx12`` beside their pins, fed from the gate copy of the region that they stand in, so that each macro is clocked with the registers that face it.
+A region is at most 18 um on its longer side and carries at most 14 loads, where a gate's clock pin counts as five flip-flops (2.1 fF against 0.46 fF); a group of fewer than eight sinks is kept whole up to 28 um. A gate with sinks in several regions gets a copy in each, placed at the centre of its sinks and sized from ``ICGx1`` (up to 3 loads) to ``ICGx5`` (over 12) by its load, and a leaf buffer is a ``BUFx4`` up to 8 loads, a ``BUFx6f`` up to 14 and a ``BUFx8`` above. The copies share the gate's clock and enable, and take the test enable from the scan enable branch of their own region, so the netlist stays equal to the synthesized one (sign-off's ``equiv`` check passed on the tree-stage database of attempt F of the clock structure record). The tree builder then balances only the first cells, about 1,300 of them, and the nets below them are kept out of it. The tree runs from a ``BUFx12`` root with clock wires estimated on M5, and every clock driver whose pins see more than 48 ps at SS is taken one size up, in up to three rounds. The four banks and eight FIFO macros take their clock from a ``BUFx12`` beside their pins, fed from the gate copy of the region that they stand in, so that each macro is clocked with the registers that face it.
+
+Leaf slew target
+~~~~~~~~~~~~~~~~
+
+Sign-off bounds the slew at every clock pin at 60 ps at TT. The tree is built for a leaf target of 54 ps at TT, a margin of 10%, on every clock pin of both clocks, of the clock gates and of the macros. Release 1.0 had none: its clock pins read 59.7 ps at TT in its sign-off runs and 62.29 ps in a later clean build of the same flow, always on registers of the 23 behind one ``BUFx6f`` leaf of the free clock (``completion.null_bits[28]_reg/CLK``), and on its tree-stage database no pin read more than 48.4 ps at TT on the tree stage's wire estimate, so routing added 11 to 14 ps to the worst leaves. The leaves were sized by load alone, with up to 24 loads over 20 um, and a group of fewer than eight sinks, however spread, was kept whole: one ``ICGx3`` drove seven registers over 32 by 33 um. The regions and sizes above follow from that: with 18 loads over 20 um, an ``ICGx5``, the largest gate, still drove 18 registers over 15 by 20 um at 41.3 ps on the estimate; with 14 over 18 um the worst pin read 33.5 ps (a FIFO macro's clock pin), every register pin 32.0 ps or less.
+
+``flow/clock_slew.tcl`` measures every clock pin at TT, in a session of its own with the typical libraries. The flow stops where it reads more than the target: after the tree on the tree stage's wire estimate, against 44 ps (the target less the 10 ps that routing added on the 1.0 layout), and after routing and after the finishing stage on the layout extracted with the kit's rules and via resistances, against 54 ps. A stage that fails has its output set aside as ``NAME.over_target``. On the routed layout of release 1.0 it read 59.7 ps at ``completion.null_bits[28]_reg/CLK``, the figure and pin of sign-off's ``clocks`` check, and failed with 8 pins over 54 ps.
 
 Each scan chain keeps its flip-flops and is walked again after the tree, with a cost for every picosecond by which the next flip-flop's clock arrives later at FF.
 
@@ -444,10 +451,66 @@ Each scan chain keeps its flip-flops and is walked again after the tree, with a 
      - 40 ps (limit 62.5 ps)
      - 40 ps
    * - clock pin slew
-     - 60 ps at TT (limit)
+     - 54 ps at TT (limit 60 ps)
      -
 
 The hold margins are taken from what the flow's estimate overstates the routed slack by at FF, endpoint by endpoint, on the previous layout. After the tree, 95% of the endpoints lost at most 3.9 ps to routing, so the tree stage repairs to 4 ps. The global route stage repairs to 5 ps, which covers 94% of the endpoints. Routing then takes up to 8.5 ps from 1% of them, so the finishing stage repairs hold again on its own extracted parasitics, where the worst hold endpoint at FF matched sign-off's to 0.05 ps. It takes a cell of each path under 4 ps to its slower Vt twin of the same footprint and metal (SLVT to LVT, LVT to RVT), nearest the endpoint first and the launching flip-flop last, and keeps a swap only where setup keeps its slack or 4 ps. No cell moves and no wire changes. Setup is mended the same way after it: sign-off read setup 5.3 ps worse than the finishing stage's parasitics on the closing layout of commit 85eed34, so each path under 10 ps at SS takes cells of its data stages, from the endpoint back, to their faster twin (LVT to SLVT), where hold keeps 4 ps. Last, the driver of each net whose loads break Liberty's max_transition at SS takes its faster twin in the same way (``flow/slew_vt.tcl``): on the closing layout one placement repair buffer drove 55 loads to 322.2 ps against 320 ps, and after its swap the worst of them read 311.1 ps. The budget is 3,500 hold cells, most on scan steps between regions, against 9,828 on the previous tree. Should the first whole sign-off run on the flow's layout still find a hold miss, ``make signoff`` runs the hold ECO (``make eco-vt``), which makes the same kind of swap on the cells of sign-off's hold paths under 4 ps, and a second whole run judges the layout after it.
+
+Spare cells
+-----------
+
+A fix after tape-out should need new metal only, so the base layers carry spare cells (``flow/spares.tcl``, at the start of the placement stage, after global placement). They come in groups, each one cell of every kind that a small fix is built from, with one ``TIELOx1`` that ties all their inputs low; their outputs are left free:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In a group
+     - Builds
+   * - inverter
+     - ``INVx2``
+     - 2
+     - an inversion, a select for the multiplexer
+   * - NAND2, NOR2
+     - ``NAND2x1``, ``NOR2x1``
+     - 1 each
+     - a gating term, with the inverters any two-input function
+   * - AOI21, OAI21, AOI22, OAI22
+     - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - a set or clear term, a compare
+   * - XOR2
+     - ``XOR2x2``
+     - 1
+     - a parity or compare bit, an inversion under control
+   * - MUX2
+     - ``AO22x1`` with an inverter of the group
+     - 1
+     - a two-way select; the kit has no multiplexer cell
+   * - buffer
+     - ``BUFx2``, ``BUFx4``
+     - 1 each
+     - a repeater, a hold or fanout fix
+   * - flip-flop
+     - ``SDFHx1``, the design's register
+     - 1
+     - a state bit; its data, scan input and scan enable are tied low
+
+Each unit gets groups in proportion to its registers, two at least, 53 in all: ten for each transfer controller, three for the parameter processor, four for the channels and queues, two for completion and four for the registers and ring. A unit's groups stand at the centres of a k-means split of its registers' places after global placement, each on the register nearest its centre, so that they lie in the unit's rows and near its logic; the legaliser then spreads a group's cells around that spot. The 689 spares and 53 ties are about 1% of the placed cells and 0.3% of the core's area.
+
+The gates and ties are ``dont_touch``, so no repair takes them. The flip-flops are left free, since the tree builder stops on a ``dont_touch`` flip-flop: each hangs on the free clock like any register, so a fix that needs a state bit finds it clocked. They are created after the scan chains are stitched and stay out of them, their scan enable tied low. Every name starts with ``spare_``, followed by the unit, the group and the kind (``spare_tc2_7_nand2``), so a script finds them. The cell census, the Vt mix and the floorplan and scan checks count them apart, the unit picture draws each group as a ring, and ``scripts/spare_cells.tcl`` (``make spare-cells``, one of the own checks) lists the groups and their places, measures each register's distance to the nearest group of its unit, and fails where a group lacks a kind, an input is not tied by its group's tie, an output drives a net, a gate or tie is not ``dont_touch`` or a spare flip-flop takes the scan enable. The integration notes list the kinds, counts and places of the released layout.
+
+Repeatable build
+----------------
+
+Any clean build of a release commit must give the released layout and views byte for byte, so every stage's result must follow from its input database, the scripts and its pinned thread count alone: synthesis, the floorplan and placement stages at 8 threads, the tree, routing and finishing stages at 14, the views at 4. A step whose result follows memory addresses, the time or the thread schedule is taken out or pinned:
+
+- ``optimize_mirroring``, in the placement and tree stages, orders its work by the nets' addresses: three runs on one database mirrored 19,253 to 19,255 cells, and two runs of the tree stage on one placement database gave the same database after every step up to it and different ones after it. ``flow/mirror.tcl`` stands in for it: in the order of the cells' names, it flips a cell about its vertical axis, on the same sites, where that shortens the half-perimeter of its nets of up to 40 pins, in two passes. It runs last in the placement and tree stages, and in the route stage after the legalisation of the repaired cells, since ``detailed_placement`` resets every cell's orientation to its row's; on the 1.0 layout that had undone the tree stage's mirroring (HPWL 368,116 to 375,656 um in the route stage's legalisation).
+- The tree stage takes the macros in the order of their names, and the drivers that it sizes up for the slew in the order of theirs.
+- Detailed routing repeats only at a fixed thread count, so the back end pins its own (``BACKEND_THREADS``).
+
+Each stage was run twice on the same input database at its pinned thread count and its outputs compared byte for byte; the release record gives the table, and the two builds of the release commit compare every stage's output.
 
 Budgets
 -------

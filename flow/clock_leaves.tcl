@@ -13,14 +13,21 @@
 
 namespace eval clock_leaves {
     # largest side of a region, um, its most sinks by weight, and the fewest sinks split for size alone
-    variable region 20.0
-    variable most 24
+    # Leaves are sized for the plan's leaf slew target of 54 ps at TT (the plan, section Clock
+    # structure). On the 1.0 layout, with 24 sinks a region, a BUFx6f leaf of 23 registers read
+    # 59.7 ps routed, and an ICGx3 of 7 registers spread over 32 by 33 um, which the fewest rule kept
+    # whole, read 70.5 ps at SS. With 18 a region, an ICGx5, the largest gate, drove 18 registers over
+    # 15 by 20 um at 41.3 ps on the tree stage's estimate, which routing raises by up to 12 ps.
+    variable region 18.0
+    variable most 14
     variable fewest 4
+    # a region of fewer sinks than twice the fewest is still split when its larger side exceeds this
+    variable region_limit 28.0
     # a clock gate's clock pin loads like five flip-flops (2.1 fF against 0.46)
     variable gate_weight 5
     variable stage_buffer BUFx2_ASAP7_75t_L
-    variable leaf_buffers {12 BUFx4_ASAP7_75t_L 1000 BUFx6f_ASAP7_75t_L}
-    variable gate_sizes {4 ICGx1_ASAP7_75t_L 8 ICGx2_ASAP7_75t_L 12 ICGx3_ASAP7_75t_L 16 ICGx4_ASAP7_75t_L 1000 ICGx5_ASAP7_75t_L}
+    variable leaf_buffers {8 BUFx4_ASAP7_75t_L 14 BUFx6f_ASAP7_75t_L 1000 BUFx8_ASAP7_75t_L}
+    variable gate_sizes {3 ICGx1_ASAP7_75t_L 6 ICGx2_ASAP7_75t_L 9 ICGx3_ASAP7_75t_L 12 ICGx4_ASAP7_75t_L 1000 ICGx5_ASAP7_75t_L}
     # nets below the first cells, which the tree builder leaves alone
     variable local_nets {}
 }
@@ -63,13 +70,15 @@ proc clock_leaves::regions_of {sinks} {
     variable region
     variable most
     variable fewest
+    variable region_limit
     set units [[ord::get_db_block] getDbUnitsPerMicron]
     set xs [lmap sink $sinks {lindex $sink 1}]
     set ys [lmap sink $sinks {lindex $sink 2}]
     set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($units)}]
     set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($units)}]
     set weight [weight $sinks]
-    if {$weight <= $most && (max($width, $height) <= $region || [llength $sinks] < 2 * $fewest) || [llength $sinks] < 2} {
+    set side [expr {max($width, $height)}]
+    if {$weight <= $most && ($side <= $region || ([llength $sinks] < 2 * $fewest && $side <= $region_limit)) || [llength $sinks] < 2} {
         return [list $sinks]
     }
     set index [expr {$width >= $height ? 1 : 2}]

@@ -133,8 +133,9 @@ restitch::run $out/scan_chains.txt $out/scan_chains_cts.txt $ring_chain
 estimate_parasitics -placement
 
 # clock pin slew
-# Sign-off bounds the slew at every clock pin at 60 ps at TT. A tree driver whose sinks see more than
-# 52 ps at SS here, before routing, is taken one size up.
+# Sign-off bounds the slew at every clock pin at 60 ps at TT, and the plan's leaf target is 54 ps
+# (the plan, section Clock structure). A tree driver whose sinks see more than 48 ps at SS here, before
+# routing, is taken one size up, in up to three rounds, since a larger driver loads the net above it.
 proc clock_drivers_over {limit} {
     set drivers {}
     foreach pin [get_pins -hierarchical -filter "is_clock == 1"] {
@@ -152,19 +153,22 @@ set next_size {
     ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
     BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L
 }
-set upsized 0
-foreach inst [clock_drivers_over 52] {
-    set name [[$inst getMaster] getName]
-    if {![dict exists $next_size $name]} {
-        puts "cts: clock driver [$inst getName] ($name) has no larger size here"
-        continue
+for {set round 1} {$round <= 3} {incr round} {
+    set upsized 0
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [clock_drivers_over 48]] {
+        set name [[$inst getMaster] getName]
+        if {![dict exists $next_size $name]} {
+            puts "cts: clock driver [$inst getName] ($name) has no larger size here"
+            continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster [dict get $next_size $name]]
+        incr upsized
     }
-    $inst swapMaster [[ord::get_db] findMaster [dict get $next_size $name]]
-    incr upsized
+    puts "cts: round $round, $upsized clock drivers taken one size up for the clock pin slew"
+    detailed_placement
+    estimate_parasitics -placement
+    if {$upsized == 0} break
 }
-puts "cts: $upsized clock drivers taken one size up for the clock pin slew"
-detailed_placement
-estimate_parasitics -placement
 
 # timing repair, setup at the slow corner and hold at both
 # The slew margin keeps the scan enable tree under the fast corner's limit once routed.
@@ -180,8 +184,10 @@ repair_timing -hold -hold_margin 4 -max_buffer_percent 30 -verbose
 set_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # legal placement
+# The flow's own mirroring stands in for optimize_mirroring (flow/mirror.tcl).
 detailed_placement
-optimize_mirroring
+source flow/mirror.tcl
+mirror::run
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

@@ -4,6 +4,10 @@ source flow/kit.tcl
 source flow/settings.tcl
 set reports $out/reports
 
+# spare cells, after global placement and ahead of any repair (the plan, section Spare cells)
+source flow/spares.tcl
+spares::insert $reports/place_spares.rpt
+
 # constraints
 read_sdc constraints/murex_dma.flow.sdc
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -22,8 +26,13 @@ estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
 
 # legal placement
+# The flow's own mirroring, in the order of the cells' names, stands in for optimize_mirroring, which
+# orders its work by the nets' addresses in memory: two runs on one database mirrored 19,253 to 19,255
+# cells (the plan, section Repeatable build). It comes last, since detailed_placement resets each
+# cell's orientation to its row's.
 detailed_placement
-optimize_mirroring
+source flow/mirror.tcl
+mirror::run
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

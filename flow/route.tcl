@@ -38,6 +38,11 @@ set_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp6
 report_worst_slack -min
 global_route -start_incremental
 detailed_placement
+# detailed_placement resets every cell's orientation to its row's, which undid the tree stage's
+# mirroring on the 1.0 layout (HPWL 368,116 to 375,656 um here); the flow's own mirroring follows it
+# (flow/mirror.tcl).
+source flow/mirror.tcl
+mirror::run
 global_route -end_incremental -verbose -congestion_report_file $reports/route_congestion_repair.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max >> $reports/route_grt_wns.rpt

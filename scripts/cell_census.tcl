@@ -1,12 +1,13 @@
 # openroad -no_init -exit scripts/cell_census.tcl, with CENSUS_DB set to a layout database.
 # Counts the placed standard cells of a layout by origin, from the names that the flow gives the cells
-# it adds, for the plan's Size section. Tap, fill and decap cells and the macros are counted apart and
-# left out of the placed count. Fails on a database without instances.
+# it adds, for the plan's Size section. Tap, fill and decap cells, the spare cells and the macros are
+# counted apart and left out of the placed count. Fails on a database without instances.
 read_db $::env(CENSUS_DB)
 set block [ord::get_db_block]
 
 # origin by instance name, first match wins
 set classes {
+    {spare cells}                {^spare_}
     {hold cells}                 {^hold[0-9]}
     {clock gate copies}          {_region[0-9]+$}
     {clock buffers}              {^(clkbuf|clkload|clock_stage_|macro_clock_buffer_|cts_)}
@@ -53,7 +54,7 @@ if {$total == 0} {
 set placed $other
 foreach {class pattern} $classes {
     set n [expr {[dict exists $counts $class] ? [dict get $counts $class] : 0}]
-    if {$class ni {{tap cells} {fill and decap}}} {
+    if {$class ni {{tap cells} {fill and decap} {spare cells}}} {
         incr placed $n
     }
 }
@@ -62,5 +63,5 @@ puts "census: netlist cells and their resizing $other"
 foreach {class pattern} $classes {
     puts "census: $class [expr {[dict exists $counts $class] ? [dict get $counts $class] : 0}]"
 }
-puts "census: placed standard cells without tap, fill and decap $placed"
+puts "census: placed standard cells without tap, fill, decap and spare cells $placed"
 puts "census: macros $macros"

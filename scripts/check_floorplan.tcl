@@ -88,13 +88,20 @@ if {$utilization - $target_utilization > 0.005} {
         [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
 }
 set placed_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     # filler cells only close the rows after routing
     if {[string match FILLER* [$master getName]]} continue
-    set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set placed_area [expr {$placed_area + $area}]
+    # spare cells are counted apart (the plan, section Spare cells)
+    if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+    }
 }
-lappend checked [format "utilization %.1f%% at synthesis, %.1f%% placed" [expr {100 * $utilization}] [expr {100 * $placed_area / $core_area}]]
+lappend checked [format "utilization %.1f%% at synthesis, %.1f%% placed of which %.2f%% spare cells" \
+    [expr {100 * $utilization}] [expr {100 * $placed_area / $core_area}] [expr {100 * $spare_area / $core_area}]]
 
 # macros: never turned, pins toward their logic, keep-outs clear of cells
 set halo [expr {round($macro_halo * $dbu)}]
@@ -295,8 +302,17 @@ if {[llength $chains] != $target_chains} {
 set scan_enable [[$block findBTerm scan_en] getNet]
 set listed 0
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {[string match SDF* [[$inst getMaster] getName]]} {
+        # spare flip-flops stand outside the chains, their scan enable tied low
+        if {[string match spare_* [$inst getName]]} {
+            incr spare_flops
+            if {[driving_net [[$inst findITerm SE] getNet]] eq $scan_enable} {
+                fail "scan: spare flip-flop [$inst getName] takes scan_en"
+            }
+            continue
+        }
         incr scan_flops
     }
 }
@@ -332,7 +348,7 @@ foreach chain $chains {
 if {$listed != $scan_flops} {
     fail "scan: the chains hold $listed flip-flops, the design $scan_flops"
 }
-lappend checked "$listed flip-flops in [llength $chains] chains"
+lappend checked "$listed flip-flops in [llength $chains] chains, $spare_flops spare flip-flops outside them"
 
 # signal wiring above the top signal layer
 set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]

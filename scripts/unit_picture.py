@@ -28,8 +28,10 @@ UNITS = [
 CLOCK_TREE = ("clock tree", "#4d4d4d", r"(clkbuf|clkload|delaybuf|macro_clock_buffer)")
 BUFFERS = ("hold and repair buffers", "#bdbdbd", None)
 UNKNOWN = ("no unit found", "#f7b6d2", None)
-CLASSES = UNITS + [CLOCK_TREE, BUFFERS, UNKNOWN]
-CLOCK, BUFFER, NONE = len(UNITS), len(UNITS) + 1, len(UNITS) + 2
+# spare cells are drawn as a ring at each group's centre, over the unit colours
+SPARES = ("spare cells, a ring a group", "#000000", r"spare_")
+CLASSES = UNITS + [CLOCK_TREE, BUFFERS, UNKNOWN, SPARES]
+CLOCK, BUFFER, NONE, SPARE = len(UNITS), len(UNITS) + 1, len(UNITS) + 2, len(UNITS) + 3
 
 # Clock, scan and high-fanout nets join cells of every unit, so they carry no unit.
 SKIPPED_PINS = {"CLK", "GCLK", "SE", "SI"}
@@ -126,7 +128,9 @@ classes = labels.copy()
 for index, name in enumerate(names):
     if not drawn[index]:
         continue
-    if re.match(CLOCK_TREE[2], name):
+    if re.match(SPARES[2], name):
+        classes[index] = SPARE
+    elif re.match(CLOCK_TREE[2], name):
         classes[index] = CLOCK
     elif not fixed[index] and not re.fullmatch(r"_\d+_", name) and kinds[index] == "CORE":
         classes[index] = BUFFER
@@ -188,6 +192,8 @@ def write_image(pixels, commands, image):
 # unit picture: each pixel takes the class with the most cell area in it
 area = np.zeros((len(CLASSES), HEIGHT, WIDTH))
 for index in standard:
+    if classes[index] == SPARE:
+        continue
     x0, y0, x1, y1 = boxes[index]
     left, top = to_image(x0, y1)
     right, bottom = to_image(x1, y0)
@@ -202,10 +208,20 @@ pixels[covered] = palette[winner[covered]]
 
 commands = []
 outlines(commands, "white")
+groups = defaultdict(list)
+for index in standard:
+    if classes[index] == SPARE:
+        groups[re.match(r"spare_(.+?)_(\d+)_", names[index]).groups()].append(index)
+for members in groups.values():
+    centre_x = np.mean([(boxes[index][0] + boxes[index][2]) / 2 for index in members])
+    centre_y = np.mean([(boxes[index][1] + boxes[index][3]) / 2 for index in members])
+    x, y = to_image(centre_x, centre_y)
+    commands.append(f"fill none stroke white stroke-width 3 circle {x:.1f},{y:.1f} {x + 5:.1f},{y:.1f}")
+    commands.append(f"fill none stroke black stroke-width 1.5 circle {x:.1f},{y:.1f} {x + 5:.1f},{y:.1f}")
 commands.append(f"fill black stroke none font-size 13 text {LEGEND_X},24 'Cells by unit'")
 row = 48
 for index, (label, fill, _) in enumerate(CLASSES):
-    if index == NONE and not tally[NONE]:
+    if index in (NONE, SPARE) and not tally[index]:
         continue
     commands.append(f"fill {fill} stroke black rectangle {LEGEND_X},{row - 10} {LEGEND_X + 12},{row + 2}")
     commands.append(f"fill black stroke none font-size 11 text {LEGEND_X + 18},{row} '{label}'")

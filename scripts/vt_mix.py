@@ -17,6 +17,7 @@ netlist = sys.argv[1]
 
 # instances by cell
 cells = {}
+spares = {}
 modules = 0
 try:
     with open(netlist) as handle:
@@ -26,6 +27,10 @@ try:
                 continue
             instance = re.match(r'\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\(', line)
             if instance and instance.group(1) not in ('module', 'input', 'output', 'inout', 'wire', 'assign', 'reg'):
+                # spare cells are counted apart (the plan, section Spare cells)
+                if instance.group(2).lstrip('\\').startswith('spare_'):
+                    spares[instance.group(1)] = spares.get(instance.group(1), 0) + 1
+                    continue
                 cells[instance.group(1)] = cells.get(instance.group(1), 0) + 1
 except OSError as error:
     fail(f'netlist not read: {error}')
@@ -50,8 +55,12 @@ if total == 0:
 
 for name, count in counts.items():
     print(f'vt_mix: {name:4s} {count:7d} cells {100.0 * count / total:6.2f}%')
+if spares:
+    excluded['spare cells'] = sum(spares.values())
 print(f'vt_mix: total {total} standard cells; not counted: '
       + (', '.join(f'{name} {count}' for name, count in sorted(excluded.items())) or 'nothing'))
+if spares:
+    print('vt_mix: spare cells ' + ', '.join(f'{cell} {count}' for cell, count in sorted(spares.items())))
 share = 100.0 * counts['SLVT'] / total
 if share > limit:
     fail(f'SLVT {share:.2f}% of cells, over the limit of {limit:.0f}%, in {netlist}')
