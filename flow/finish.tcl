@@ -8,7 +8,19 @@ set reports $out/reports
 # Decap cells carry M1 obstructions that can break spacing to the routed wires, so the rows are
 # filled with plain filler cells only.
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+# global_connect skips dont_touch instances, so the spare gates and ties (flow/spares.tcl) kept their
+# supply pins off VDD and VSS from the placement stage on, where the rails already cover them; on the
+# first layout of release 1.1 sign-off's grid check found 1,378 such pins. They are freed for the
+# connection and set dont_touch again.
+set held [lmap inst [[ord::get_db_block] getInsts] {expr {[$inst isDoNotTouch] ? $inst : [continue]}}]
+foreach inst $held {
+    $inst setDoNotTouch 0
+}
 global_connect
+foreach inst $held {
+    $inst setDoNotTouch 1
+}
+puts "finish: [llength $held] dont_touch cells tied to the supplies"
 check_placement -verbose
 
 # final checks

@@ -29,7 +29,7 @@ CLOCK_TREE = ("clock tree", "#4d4d4d", r"(clkbuf|clkload|delaybuf|macro_clock_bu
 BUFFERS = ("hold and repair buffers", "#bdbdbd", None)
 UNKNOWN = ("no unit found", "#f7b6d2", None)
 # spare cells are drawn as a ring at each group's centre, over the unit colours
-SPARES = ("spare cells, a ring a group", "#000000", r"spare_")
+SPARES = ("spare cells, rings", "#000000", r"spare_")
 CLASSES = UNITS + [CLOCK_TREE, BUFFERS, UNKNOWN, SPARES]
 CLOCK, BUFFER, NONE, SPARE = len(UNITS), len(UNITS) + 1, len(UNITS) + 2, len(UNITS) + 3
 
