@@ -1,7 +1,7 @@
 Murex-DMA design review
 =======================
 
-The plan was reviewed against the requirements by working concrete cases through it: budgets recomputed, area and pins against the floorplan, clocks, resets and the design's own hazards. The table keeps every fault found, with its failing case, the fix that the plan and the interface specification now carry, and the test or run that covers it. Bench runs are named by their ``+test=`` argument. Cases P1 to P3 come from a second reading of the plan, cases M1 to M3 from the models, and cases D1 to D4 from the reset and floorplan derivations. Cases L1 to L4 come from a reading of the second layout's run records, scripts and pictures, case L5 from the RTL comparison run again on the closing layout, and case L6 from the two closing builds.
+The plan was reviewed against the requirements by working concrete cases through it: budgets recomputed, area and pins against the floorplan, clocks, resets and the design's own hazards. The table keeps every fault found, with its failing case, the fix that the plan and the interface specification now carry, and the test or run that covers it. Bench runs are named by their ``+test=`` argument. Cases P1 to P3 come from a second reading of the plan, cases M1 to M3 from the models, and cases D1 to D4 from the reset and floorplan derivations. Cases L1 to L4 come from a reading of the second layout's run records, scripts and pictures, case L5 from the RTL comparison run again on the closing layout, case L6 from the two closing builds, case L7 from the first build of the kept-encoding netlist, and cases L8 to L12 from a clean build of release 1.0 on another machine of the same kind and the work on release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -167,6 +167,31 @@ The plan was reviewed against the requirements by working concrete cases through
      - moderate
      - The finishing stage takes the driver of each net whose loads break max_transition on its extracted parasitics to its faster Vt twin of the same footprint and metal, where hold keeps 4 ps (``flow/slew_vt.tcl``, commit e0d18af).
      - the ``electrical`` check on the first layout (failed on 10 pins) and in sign-off runs 12 to 14 (passed; worst load 311.1 ps on the flow's parasitics after the swap) (``runs/signoff_run13.rst``)
+   * - L8
+     - A clean build of release 1.0 on another machine of the same kind did not repeat it: its tree-stage database differed from the release builds', its detailed route took 8 iterations against 7, and sign-off's ``rebuilt`` check failed on all three models. ``optimize_mirroring``, in the placement and tree stages, orders its work by the nets' addresses in memory; two tree-stage runs on one placement database gave equal databases after every step up to it and different ones after it.
+     - serious
+     - Both calls are replaced by the flow's own mirroring in the order of the cells' names (``flow/mirror.tcl``), which also runs after the route stage's legalisation, since that resets every orientation. The tree stage sizes drivers in the order of their names. Each stage was run twice on one input database at its pinned thread count, and the two builds of release 1.1 compare every stage's output (the plan, section Repeatable build).
+     - the release 1.1 record (``runs/release_1_1.rst``): the placement and tree stages twice on one input each, equal byte for byte, and the stage-by-stage comparison of the two builds of the release commit
+   * - L9
+     - The clock-pin slew had no margin: 59.7 ps at TT in release 1.0's sign-off runs and 62.29 ps in the clean build above, against 60 ps, on the registers of one ``BUFx6f`` leaf of 23 loads. The leaves were sized by load alone, a group of fewer than eight sinks was kept whole however spread, and the flow judged the slew only at SS on the tree stage's estimate, which routing exceeded by 11 to 14 ps.
+     - serious
+     - A leaf target of 54 ps at TT (the plan, section Clock structure): regions of at most 14 loads over 18 um, sparse groups split beyond 28 um, larger leaf buffers and gates, and ``flow/clock_slew.tcl``, which measures every clock pin at TT and stops the flow after the tree (44 ps on the estimate) and after routing and finishing (54 ps extracted). On the 1.0 layout it read 59.7 ps, sign-off's figure and pin, and failed.
+     - the release 1.1 record: the clock report before and after, the flow's slew reports after the tree, routing and finishing, and sign-off's ``clocks`` check in the recorded and release runs of the clean build
+   * - L10
+     - The layout had no spare cells, so a functional fix after tape-out would need new base layers.
+     - moderate
+     - 53 spare groups of 13 kinds with a tie each, placed per unit after global placement (the plan, section Spare cells); ``scripts/spare_cells.tcl`` lists and checks them, and the census, Vt mix, floorplan and scan checks count them apart.
+     - ``make spare-cells`` in the own checks, and sign-off's ``structure``, ``equiv``, ``rtl`` and ``gatesim`` checks with the spares in, on a tree-stage database and in the clean build's runs
+   * - L11
+     - Sign-off's DRC deck checks 51 of the die's 252 windows in each run, and the records did not say how much of the release layout the deck had seen.
+     - moderate
+     - Further drc-only runs with other seeds on the release layout; the union of their clean draws is stated in the README and the release note.
+     - the release 1.1 record, section DRC windows
+   * - L12
+     - Hold cells exceeded the plan's 3,500 (3,765 on release 1.0).
+     - minor
+     - The plan says what limits the count: over half of the hold cells stand on scan steps, where a chain goes from a register to one whose clock arrives later, and the global route stage adds most of those.
+     - ``scripts/hold_cells.tcl`` on the tree-stage and global-route databases of releases 1.0 and 1.1 (the release 1.1 record)
 
 Bench runs named above
 ----------------------

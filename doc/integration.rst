@@ -3,7 +3,7 @@ Murex-DMA integration
 
 Murex-DMA is delivered as one hard block, ``murex_dma``, with ``NUM_TC`` = 4. The SoC places it twice, one instance beside each DSP cluster. Both instances are the same layout and the same views. Each has its own clocks, resets, event and interrupt lines, four AXI4 master ports to its cluster's fabric, and one position on the SoC's register ring. Ports and behaviour are specified in the Murex-DMA interface specification, and the structure in the Murex-DMA plan.
 
-Figures below name the run that gave them. The closing layout is the routed layout of the clean ``make signoff`` of commit 0266d9f, and sign-off run 13 is the whole ``signoff run`` with ``--record`` that this ``make signoff`` ran on it (``runs/signoff_run13.rst``). The layout and views of the first build of the same scripts, which sign-off run 12 judged, were byte for byte the same in the final DEF, netlist and Liberty models. The view comparison is ``scripts/compare_views.tcl`` on the views that ``make views`` built from that layout, and the scan chain lengths are from the scan shift flush of the own checks on its final database. The pin and supply figures are read from that layout's LEF.
+Figures below name the run that gave them. The released layout is that of release 1.1: the routed layout of build A, from which the views were released, and of build B, the clean ``make signoff`` of the release commit bab0103, which built every stage's output again byte for byte (``runs/release_1_1.rst``). Sign-off run 17 is the whole ``signoff run`` with ``--record`` that build B's ``make signoff`` ran on it, and run 18 its release run. The view comparison is ``scripts/compare_views.tcl`` on the views that ``make views`` built from that layout, the scan chain lengths are from the scan shift flush of the own checks on its final database, and the spare cells from ``make spare-cells`` on it. The pin and supply figures are read from that layout's LEF.
 
 Instances
 ---------
@@ -44,15 +44,15 @@ Clocks
    * - ``clk``
      - 1.25 ns, 10 ns
      - 40 ps, 8 ps
-     - 286.4, 212.5, 170.6 ps
-     - 224 to 323 ps
+     - 283.6, 211.8, 171.3 ps
+     - 225 to 304 ps
    * - ``ring_clk``
      - 5 ns, 10 ns
      - 150 ps, 8 ps
-     - 120.0, 87.4, 68.8 ps
-     - 96 to 116 ps
+     - 118.9, 86.9, 68.4 ps
+     - 99 to 114 ps
 
-The port budgets count from the mean clock arrival at the block's registers, so the SoC tree must be balanced to the block's insertion delay. The Liberty models give it for each clock as ``min_clock_tree_path`` and ``max_clock_tree_path``. The mean arrivals are from sign-off run 13, where the port registers of ``clk`` lay within 30.1 ps of the mean at SS (limit 62.5 ps), and the clock tree paths are from the SS model of the closing layout.
+The port budgets count from the mean clock arrival at the block's registers, so the SoC tree must be balanced to the block's insertion delay. The Liberty models give it for each clock as ``min_clock_tree_path`` and ``max_clock_tree_path``. The mean arrivals are from sign-off run 17, where the port registers of ``clk`` lay within 26.0 ps of the mean at SS (limit 62.5 ps), and the clock tree paths are from the released SS model.
 
 Resets
 ------
@@ -95,7 +95,7 @@ Either reset may be asserted alone at any time. What the ports then show is give
 Port budgets
 ------------
 
-Every input goes to one register at the edge and every output comes from one, except ``arready``, ``awready`` and ``wready``, which drive the load enables of their channel's output registers. The budgets assume that each input is driven by a ``BUFx4`` cell and that each output drives 5 fF. The SoC share below is the external delay that the block's constraints allow, counted from the mean clock arrival at the block's registers. The slacks are the block's margin against those shares in sign-off run 13, setup at SS and hold at FF, as ``python3 scripts/port_slacks.py build/signoff/murex_dma`` prints them from the run's timing tables. An input's slack is taken where its path is the worst one into its register, which holds at SS setup for 554 of the 564 AXI inputs that are read, at FF hold for 553 of them, and for every other input.
+Every input goes to one register at the edge and every output comes from one, except ``arready``, ``awready`` and ``wready``, which drive the load enables of their channel's output registers. The budgets assume that each input is driven by a ``BUFx4`` cell and that each output drives 5 fF. The SoC share below is the external delay that the block's constraints allow, counted from the mean clock arrival at the block's registers. The slacks are the block's margin against those shares in sign-off run 17, setup at SS and hold at FF, as ``python3 scripts/port_slacks.py build/signoff/murex_dma`` prints them from the run's timing tables. An input's slack is taken where its path is the worst one into its register; on release 1.0's layout that held at SS setup for 554 of the 564 AXI inputs that are read, at FF hold for 553 of them, and for every other input, and it was not counted again on release 1.1's.
 
 .. list-table:: Functional mode
    :header-rows: 1
@@ -108,47 +108,47 @@ Every input goes to one register at the edge and every output comes from one, ex
    * - ``m<n>_axi_*`` inputs
      - north (masters 0 and 1), east (masters 2 and 3)
      - 500 ps
-     - 342.2 ps
+     - 302.8 ps
      - 3.9 ps
    * - ``m<n>_axi_*`` outputs
      - north, east
      - 560 ps
-     - 315.7 ps
-     - 31.4 ps
+     - 292.1 ps
+     - 37.3 ps
    * - ``evt``
      - south
      - 680 ps
-     - 39.8 ps
-     - 4.7 ps
+     - 47.7 ps
+     - 6.3 ps
    * - ``irq_done``, ``irq_error``
      - south
      - 625 ps
-     - 397.9 ps
-     - 73.8 ps
+     - 384.9 ps
+     - 67.4 ps
    * - ``ring_in_*``
      - west
      - 2.25 ns
-     - 2,212.3 ps
-     - 9.3 ps
+     - 2,218.5 ps
+     - 11.3 ps
    * - ``ring_out_*``
      - west
      - 2.25 ns
-     - 2,402.0 ps
-     - 59.8 ps
+     - 2,394.1 ps
+     - 61.7 ps
    * - ``scan_in``, ``scan_out``
      - west
      - 500 ps, 560 ps
-     - 453.3 ps, 487.0 ps
-     - 4.1 ps, 38.3 ps
+     - 469.0 ps, 486.9 ps
+     - 5.6 ps, 43.6 ps
    * - ``rst_n``, ``ring_rst_n``
      - west
      - 500 ps and 2.25 ns, within a bound of one period of their clock, no hold check
-     - 400.0 ps, 2,577.3 ps
+     - 401.9 ps, 2,580.0 ps
      -
 
-In shift mode every port has 2.5 ns each way against the 10 ns clocks. The smallest setup slack of a port path there was 6,962.3 ps (``ring_in_frame`` at SS), and hold slacks equal the functional ones, since the minimum delays are the same.
+In shift mode every port has 2.5 ns each way against the 10 ns clocks. The smallest setup slack of a port path there was 6,968.5 ps (``ring_in_frame`` at SS), and hold slacks equal the functional ones, since the minimum delays are the same.
 
-``evt`` is the tightest budget, and the path from ``evt[56]`` is the worst functional setup path of the whole block at TT and FF. At SS one internal path of controller 0's read engine is worse (27.5 ps). The worst hold path of the whole block at FF starts at an input, ``m2_axi_rid[2]`` (+3.9 ps). The inputs have a minimum external delay of 0 and only a few ps of hold margin at FF, so the SoC must hold each input until the mean clock arrival at the block's registers.
+``evt`` is the tightest budget, and the path from ``evt[59]`` is the worst functional setup path of the whole block at TT and FF. At SS the clock gating check of a gate copy, ``_96581__region2``, from ``g_tc[3].controller.reader.response_id[0]_reg`` is worse (42.3 ps). The worst hold path of the whole block at FF starts at an input, ``m3_axi_rdata[99]`` (+3.9 ps). The inputs have a minimum external delay of 0 and only a few ps of hold margin at FF, so the SoC must hold each input until the mean clock arrival at the block's registers.
 
 The constant outputs (``arlen[7:2]``, ``arsize``, ``arburst``, ``awid``, ``awlen[7:2]``, ``awsize``, ``awburst``) never change outside reset, and the fabric may tie its side instead. Cache, protection and QoS attributes are not driven and are set by the fabric.
 
@@ -206,7 +206,7 @@ The block uses M1 to M7 for signals and M8 and M9 for power. The SoC routes no s
 
 The SoC grid must meet the block on these 16 M9 straps, either by M9 straps of its own at the same x positions and widths, which continue the block's mesh, or from the pad layer above. The LEF obstructs M8 and M9 over the whole die apart from the pin shapes, so no other M8 or M9 of the SoC may cross the block. The block's M8 straps are internal and not pins.
 
-Each rail may drop 3% of the supply from the SoC's source to the worst cell, and the levels share it. In sign-off run 13 the block's own static drop, fed ideally at its M9 pins at the typical corner's 0.7 V, was 1.64% (11.5 mV) on ``VSS`` and 1.52% (10.6 mV) on ``VDD``, both at a FIFO macro of controller 1. That leaves 1.36% on ``VSS`` and 1.48% on ``VDD`` (9.5 mV and 10.4 mV at 0.7 V) for the SoC grid up to the block's pins. The block's drop assumes 2 mW in each of its 12 SRAM macros, so it is an estimate.
+Each rail may drop 3% of the supply from the SoC's source to the worst cell, and the levels share it. In sign-off run 17 the block's own static drop, fed ideally at its M9 pins at the typical corner's 0.7 V, was 1.66% (11.6 mV) on ``VSS`` and 1.53% (10.7 mV) on ``VDD``, both at a FIFO macro of controller 1. That leaves 1.34% on ``VSS`` and 1.47% on ``VDD`` (9.4 mV and 10.3 mV at 0.7 V) for the SoC grid up to the block's pins. The block's drop assumes 2 mW in each of its 12 SRAM macros, so it is an estimate.
 
 Register ring
 -------------
@@ -234,7 +234,7 @@ A direct connection between the two instances is timed as below from the flat vi
 Scan
 ----
 
-There are 16 scan chains, with ``scan_in[i]`` and ``scan_out[i]`` as the ends of chain i. Chains 0 to 14 hold the ``clk`` domain and chain 15 the ``ring_clk`` domain, so no chain crosses clocks. In shift mode ``scan_en`` is high, every clock gate is open, both clocks run at 10 ns and every scan port has 2.5 ns each way. Every flip-flop drives its QN output into the chain, so a chain with an odd number of flip-flops delivers each bit inverted. The lengths below are from the scan shift flush of the own checks (``make scan-flush``) on the closing layout, which passed on all 16 chains and 14,537 flip-flops.
+There are 16 scan chains, with ``scan_in[i]`` and ``scan_out[i]`` as the ends of chain i. Chains 0 to 14 hold the ``clk`` domain and chain 15 the ``ring_clk`` domain, so no chain crosses clocks. In shift mode ``scan_en`` is high, every clock gate is open, both clocks run at 10 ns and every scan port has 2.5 ns each way. Every flip-flop drives its QN output into the chain, so a chain with an odd number of flip-flops delivers each bit inverted. The lengths below are from the scan shift flush of the own checks (``make scan-flush``) on the layout of release 1.1, which passed on all 16 chains and 14,537 flip-flops.
 
 .. list-table::
    :header-rows: 1
@@ -257,6 +257,51 @@ There are 16 scan chains, with ``scan_in[i]`` and ``scan_out[i]`` as the ends of
      - same polarity
 
 Each scan output has a buffer of its own (``BUFx2``) between the port and the net of its chain's last flip-flop, which also feeds logic.
+
+Spare cells
+-----------
+
+The layout carries 53 groups of spare cells for metal-only fixes, 689 cells and a ``TIELOx1`` in each group, named ``spare_UNIT_GROUP_KIND`` (the plan, section Spare cells). Each group holds two ``INVx2`` and one each of ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x2``, ``AO22x1`` (with an inverter, a two-way select), ``BUFx2``, ``BUFx4`` and ``SDFHx1``, so the layout has 106 ``INVx2``, 53 of every other kind and 53 ties, all LVT. Every input is tied low by its group's tie and every output is free. The gates and ties are ``dont_touch``; the flip-flops hang on the free ``clk`` tree, outside the scan chains, with their data, scan input and scan enable tied low, so a flip-flop used in a fix already has its clock. A fix cuts the tie of the pins that it uses. The places below are the centres of each group's cells, in um from the die's lower left corner, and the distances are from each register of the unit to the nearest group of its own, Manhattan, from ``make spare-cells`` on the layout of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Groups
+     - Places (x, y)
+     - Register to nearest group: median, 95%, farthest
+   * - transfer controller 0 (``tc0``)
+     - 10
+     - 0: 24.5, 77.0, 1: 9.1, 84.7, 2: 24.8, 95.0, 3: 33.4, 59.2, 4: 10.9, 63.6, 5: 8.3, 106.7, 6: 40.0, 82.0, 7: 55.1, 125.3, 8: 22.1, 124.8, 9: 61.4, 114.3
+     - 9.0, 16.0 and 23.2 um over 2,777 registers
+   * - transfer controller 1 (``tc1``)
+     - 10
+     - 0: 62.4, 98.8, 1: 76.4, 120.1, 2: 95.9, 105.1, 3: 47.2, 62.2, 4: 54.6, 80.4, 5: 102.4, 123.8, 6: 80.6, 98.3, 7: 131.5, 124.5, 8: 147.7, 123.2, 9: 164.2, 124.6
+     - 8.9, 15.8 and 20.5 um over 2,776 registers
+   * - transfer controller 2 (``tc2``)
+     - 10
+     - 0: 142.6, 62.3, 1: 98.6, 92.5, 2: 122.1, 83.7, 3: 80.9, 30.4, 4: 124.9, 49.3, 5: 161.0, 107.8, 6: 119.9, 66.9, 7: 161.8, 57.2, 8: 166.4, 75.4, 9: 136.4, 96.9
+     - 9.7, 17.8 and 25.6 um over 2,776 registers
+   * - transfer controller 3 (``tc3``)
+     - 10
+     - 0: 108.1, 11.9, 1: 108.0, 33.6, 2: 122.4, 19.6, 3: 74.7, 10.8, 4: 89.7, 8.8, 5: 170.7, 40.7, 6: 90.5, 24.1, 7: 133.3, 36.7, 8: 164.7, 13.1, 9: 136.7, 7.4
+     - 9.3, 16.7 and 30.3 um over 2,776 registers
+   * - parameter processor and RAM (``processor``)
+     - 3
+     - 0: 86.3, 74.0, 1: 48.6, 45.4, 2: 85.3, 41.4
+     - 11.3, 25.4 and 43.7 um over 777 registers
+   * - channels and queues (``channels``)
+     - 4
+     - 0: 50.3, 12.0, 1: 6.9, 41.3, 2: 19.6, 49.1, 3: 23.8, 33.0
+     - 9.5, 21.6 and 34.5 um over 1,177 registers
+   * - completion (``completion``)
+     - 2
+     - 0: 69.1, 23.4, 1: 46.1, 35.3
+     - 10.9, 20.7 and 28.4 um over 266 registers
+   * - registers and ring (``registers``)
+     - 4
+     - 0: 38.4, 47.7, 1: 43.7, 5.7, 2: 10.4, 14.6, 3: 49.8, 27.4
+     - 11.4, 21.8 and 36.6 um over 1,212 registers
 
 Hand-off views
 --------------
@@ -291,14 +336,14 @@ Hand-off views
      - ``murex_dma.pins``
      - the pin script's input
 
-The LEF and the three Liberty models are released in the repository's ``views`` folder. Each starts with a comment line that names ``make views``, which generates it, and ``make views-release``, which copies a fresh build there. The sign-off check ``rebuilt`` requires the released files to equal those of the layout that it signs off (the LEF exactly, the Liberty within 1% or 0.5 ps). The released files are those that ``make views`` built from the layout of the first build of the closing scripts (commit 0266d9f), and the clean build of that commit built them again equal: ``rebuilt`` found them equal in sign-off runs 13 and 14. A later layout is released with ``make views-release`` and ``signoff run`` given the same layout (``LAYOUT_DIR`` and ``-D layout``).
+The LEF and the three Liberty models are released in the repository's ``views`` folder. Each starts with a comment line that names ``make views``, which generates it, and ``make views-release``, which copies a fresh build there. The sign-off check ``rebuilt`` requires the released files to equal those of the layout that it signs off (the LEF exactly, the Liberty within 1% or 0.5 ps). The released files are those that ``make views`` built from the layout of build A of release 1.1 (commit bab0103), and the clean build of that commit built them again equal: ``rebuilt`` compared them in sign-off runs 17 and 18. A later layout is released with ``make views-release`` and ``signoff run`` given the same layout (``LAYOUT_DIR`` and ``-D layout``).
 
 Liberty models
 ~~~~~~~~~~~~~~
 
 Each model is written by OpenSTA's ``write_timing_model`` from the functional constraints without ``set_driving_cell``, on the extracted parasitics of its own corner. It has every port and the supply pins, ``clk`` and ``ring_clk`` as clocks with their clock tree paths, setup and hold arcs of the port registers on 655 inputs (no hold arc on the two resets, which have none in the constraints), and clock-to-output arcs on 950 outputs. It has no arcs for ``scan_en``, which both modes hold constant, for ``rlast`` and ``bid``, which are not read, and for the 136 constant outputs. No port path passes an SRAM macro, so the port arcs do not rest on the typical-only macro views.
 
-The functional models serve the shift mode as well, because ``scan_en`` is constant in both modes and every port path runs through the same registers and clock gates. No model was written from the shift constraints for the closing layout, and no figure of such a model is given here. The flat shift-mode timing of the scan ports agrees with the functional model as closely as the functional ports do (below).
+The functional models serve the shift mode as well, because ``scan_en`` is constant in both modes and every port path runs through the same registers and clock gates. No model was written from the shift constraints for the layout of release 1.1, and no figure of such a model is given here. The flat shift-mode timing of the scan ports agrees with the functional model as closely as the functional ports do (below).
 
 The comparison with flat timing of the same views at the same corner and mode showed two differences. The model's input arcs equal the flat figures to within 0.6 ps when neither side is derated, but ``write_timing_model`` sets the derates aside, so the models carry no on-chip variation, and a derate that the SoC applies to the instance does not reach setup and hold arcs. Each output has one table, of its latest path, and its pin carries the capacitance of the block's internal net, which the table counts again. The model's clock-to-output is therefore later than the flat one, so it is pessimistic for setup at the receiving register and optimistic for its hold.
 
@@ -311,34 +356,34 @@ The comparison with flat timing of the same views at the same corner and mode sh
      - Hold, SS
      - Hold, FF
    * - ``m0_axi_arready`` (AR)
-     - -23.6
-     - -16.7
-     - -19.3
-     - -8.5
+     - -24.6
+     - -17.3
+     - -19.6
+     - -8.7
    * - ``m0_axi_wready`` (W)
-     - -24.2
-     - -16.3
-     - -17.7
-     - -7.4
+     - -28.3
+     - -18.6
+     - -21.1
+     - -9.3
    * - ``m0_axi_rvalid``, ``rdata[0]``, ``rdata[127]`` (R)
-     - -17.1 to -12.5
-     - -13.3 to -10.5
-     - -17.9 to -16.9
-     - -8.2 to -7.1
+     - -17.1 to -15.2
+     - -13.3 to -12.0
+     - -18.8 to -18.0
+     - -8.6 to -7.6
    * - ``evt[0]``, ``evt[63]``
-     - -27.8
-     - -18.9 to -18.8
-     - -21.5 to -18.7
-     - -9.1 to -8.4
+     - -28.5 to -27.9
+     - -19.6 to -19.2
+     - -21.4 to -18.0
+     - -9.2 to -8.2
    * - ``ring_in_data[0]``, ``ring_in_frame``
-     - -19.1 to -16.8
-     - -10.9 to -9.8
-     - -11.8 to -11.2
-     - -5.6 to -5.4
+     - -19.5 to -17.3
+     - -11.1 to -10.3
+     - -11.4 to -10.9
+     - -5.5 to -5.3
    * - ``scan_in[0]``, ``scan_in[15]`` (shift)
-     - -16.2 to -8.1
+     - -20.4 to -8.5
      - not run
-     - -18.3 to -15.5
+     - -21.1 to -15.2
      - not run
 
 .. list-table:: Model less flat clock-to-output, sign-off conditions, ps
@@ -350,41 +395,41 @@ The comparison with flat timing of the same views at the same corner and mode sh
      - Earliest, SS
      - Earliest, FF
    * - ``m0_axi_arvalid``, ``araddr[39]`` (AR)
-     - +11.1 to +23.5
-     - +8.1 to +14.1
-     - +28.6 to +37.7
-     - +17.6 to +22.9
+     - +11.2 to +23.5
+     - +8.2 to +14.1
+     - +27.8 to +36.4
+     - +17.4 to +22.0
    * - ``m0_axi_wvalid``, ``wdata[0]``, ``wdata[127]`` (W)
-     - +10.4 to +25.0
-     - +8.0 to +14.9
-     - +26.1 to +36.7
-     - +16.5 to +21.5
+     - +9.8 to +23.0
+     - +7.7 to +13.8
+     - +25.1 to +35.1
+     - +15.8 to +21.2
    * - ``m0_axi_rready`` (R)
-     - +28.5
+     - +28.6
      - +15.8
-     - +38.9
-     - +23.2
+     - +40.2
+     - +24.0
    * - ``irq_done[0]``, ``irq_error``
-     - +9.7 to +38.6
-     - +7.6 to +22.4
-     - +22.0 to +49.4
-     - +14.0 to +27.6
+     - +8.4 to +33.8
+     - +7.7 to +19.7
+     - +22.6 to +45.1
+     - +14.3 to +25.3
    * - ``ring_out_data[0]``, ``ring_out_frame``
-     - +7.5 to +22.9
-     - +3.7 to +11.4
-     - +13.2 to +24.5
-     - +7.5 to +13.0
+     - +8.5 to +23.3
+     - +4.3 to +11.6
+     - +14.7 to +25.2
+     - +8.2 to +13.4
    * - ``scan_out[0]``, ``scan_out[15]`` (shift)
-     - +9.3 to +11.3
+     - +9.6 to +11.4
      - not run
-     - +12.5 to +26.4
+     - +13.0 to +26.8
      - not run
 
-Without drivers and derates the input arcs agree within 0.6 ps at SS, TT and FF (``m0_axi_rdata[0]`` at SS differs by 0.6 ps, every other input by 0.4 ps or less), and the model's clock-to-output is 6 to 41 ps later than flat for the latest path and 10 to 56 ps for the earliest. The shift mode was compared at SS only. The SoC should therefore time the paths to and from the block's ports flat, with each instance's netlist and SPEF, or add the figures above as margin: 28 ps to the setup and hold requirements of the inputs and 50 ps to the hold of paths from the outputs at SS (19 ps and 28 ps at FF). The figures hold for the ports compared, and others may differ somewhat.
+Without drivers and derates the input arcs agree within 0.1 ps at SS, TT and FF, and the model's clock-to-output is 6 to 36 ps later than flat for the latest path and 10 to 51 ps for the earliest. The shift mode was compared at SS only. The SoC should therefore time the paths to and from the block's ports flat, with each instance's netlist and SPEF, or add the figures above as margin: 29 ps to the setup and hold requirements of the inputs and 46 ps to the hold of paths from the outputs at SS (20 ps and 26 ps at FF). The figures hold for the ports compared, and others may differ somewhat. They are of release 1.1's views (``scripts/compare_views.tcl`` on the views of build A at SS, TT and FF in the functional mode and at SS in the shift mode); release 1.0's differed from them by up to 5 ps.
 
 The comparison is run after ``make views`` with ``sta -no_init -exit scripts/compare_views.tcl`` and ``LAYOUT_DIR``, ``VIEW_CORNER``, ``VIEW_MODE``, ``KIT_DIR`` and ``FLOW_HOME`` set. At the SoC's sign-off the block is named under ``[[macro]]`` with the released LEF, the GDS and the three models by corner (``signoff help levels``).
 
 Estimates
 ---------
 
-These figures rest on the typical-only SRAM views, which carry a 10% derate, or on assumed figures, and are estimates: the block's static IR drop (2 mW assumed for each SRAM macro), its power (57.4 mW at TT on the workload run, 48.3 mW of it in the macros), and every internal timing figure of a path to or from an SRAM pin, among them the hold margin of those paths at FF (+4.3 ps, at a write data pin of a FIFO macro of controller 3). The block's worst hold margin at FF (+3.9 ps, from the input ``m2_axi_rid[2]`` to its register) does not touch a macro. The power and hold figures are from sign-off run 13. The port budgets, the port arcs of the Liberty models, the clock arrivals and the ring and scan figures do not depend on them.
+These figures rest on the typical-only SRAM views, which carry a 10% derate, or on assumed figures, and are estimates: the block's static IR drop (2 mW assumed for each SRAM macro), its power (59.5 mW at TT on the workload run, 48.3 mW of it in the macros), and every internal timing figure of a path to or from an SRAM pin, among them the hold margin of those paths at FF (+4.0 ps, from ``processor.next_set[36]_reg`` to the bank 0 macro of the parameter RAM). The block's worst hold margin at FF (+3.9 ps, from the input ``m3_axi_rdata[99]`` to its register) does not touch a macro. The power and hold figures are from sign-off run 17. The port budgets, the port arcs of the Liberty models, the clock arrivals and the ring and scan figures do not depend on them.

@@ -454,7 +454,7 @@ Each scan chain keeps its flip-flops and is walked again after the tree, with a 
      - 54 ps at TT (limit 60 ps)
      -
 
-The hold margins are taken from what the flow's estimate overstates the routed slack by at FF, endpoint by endpoint, on the previous layout. After the tree, 95% of the endpoints lost at most 3.9 ps to routing, so the tree stage repairs to 4 ps. The global route stage repairs to 5 ps, which covers 94% of the endpoints. Routing then takes up to 8.5 ps from 1% of them, so the finishing stage repairs hold again on its own extracted parasitics, where the worst hold endpoint at FF matched sign-off's to 0.05 ps. It takes a cell of each path under 4 ps to its slower Vt twin of the same footprint and metal (SLVT to LVT, LVT to RVT), nearest the endpoint first and the launching flip-flop last, and keeps a swap only where setup keeps its slack or 4 ps. No cell moves and no wire changes. Setup is mended the same way after it: sign-off read setup 5.3 ps worse than the finishing stage's parasitics on the closing layout of commit 85eed34, so each path under 10 ps at SS takes cells of its data stages, from the endpoint back, to their faster twin (LVT to SLVT), where hold keeps 4 ps. Last, the driver of each net whose loads break Liberty's max_transition at SS takes its faster twin in the same way (``flow/slew_vt.tcl``): on the closing layout one placement repair buffer drove 55 loads to 322.2 ps against 320 ps, and after its swap the worst of them read 311.1 ps. The budget is 3,500 hold cells, most on scan steps between regions, against 9,828 on the previous tree. Should the first whole sign-off run on the flow's layout still find a hold miss, ``make signoff`` runs the hold ECO (``make eco-vt``), which makes the same kind of swap on the cells of sign-off's hold paths under 4 ps, and a second whole run judges the layout after it.
+The hold margins are taken from what the flow's estimate overstates the routed slack by at FF, endpoint by endpoint, on the previous layout. After the tree, 95% of the endpoints lost at most 3.9 ps to routing, so the tree stage repairs to 4 ps. The global route stage repairs to 5 ps, which covers 94% of the endpoints. Routing then takes up to 8.5 ps from 1% of them, so the finishing stage repairs hold again on its own extracted parasitics, where the worst hold endpoint at FF matched sign-off's to 0.05 ps. It takes a cell of each path under 4 ps to its slower Vt twin of the same footprint and metal (SLVT to LVT, LVT to RVT), nearest the endpoint first and the launching flip-flop last, and keeps a swap only where setup keeps its slack or 4 ps. No cell moves and no wire changes. Setup is mended the same way after it: sign-off read setup 5.3 ps worse than the finishing stage's parasitics on the closing layout of commit 85eed34, so each path under 10 ps at SS takes cells of its data stages, from the endpoint back, to their faster twin (LVT to SLVT), where hold keeps 4 ps. Last, the driver of each net whose loads break Liberty's max_transition at SS takes its faster twin in the same way (``flow/slew_vt.tcl``): on the closing layout one placement repair buffer drove 55 loads to 322.2 ps against 320 ps, and after its swap the worst of them read 311.1 ps. The budget is 3,500 hold cells, most on scan steps between regions, against 9,828 on the previous tree. Release 1.1 has 3,812 (``scripts/hold_cells.tcl``): 2,125 on scan steps, 1,616 on functional paths and 71 at macro inputs. The tree stage leaves 3,183, and the global route stage adds the rest, 594 of them on scan steps: a step from a register to the next of its chain has no logic, so it needs a delay cell wherever the next register's clock arrives later by more than the flip-flop's clock-to-output less the hold margin, and the chains are walked in tree order on the tree stage's estimate, not on the routed arrivals. So the scan order against the routed clock arrivals limits the count, not the tree, whose smaller leaves for the slew target left the functional paths with 1,616 cells against 1,804 on release 1.0. A walk of the chains on the global route's arrivals ahead of its hold repair is where a further cut would come from; it was not tried for 1.1. Should the first whole sign-off run on the flow's layout still find a hold miss, ``make signoff`` runs the hold ECO (``make eco-vt``), which makes the same kind of swap on the cells of sign-off's hold paths under 4 ps, and a second whole run judges the layout after it.
 
 Spare cells
 -----------
@@ -499,7 +499,7 @@ A fix after tape-out should need new metal only, so the base layers carry spare 
 
 Each unit gets groups in proportion to its registers, two at least, 53 in all: ten for each transfer controller, three for the parameter processor, four for the channels and queues, two for completion and four for the registers and ring. A unit's groups stand at the centres of a k-means split of its registers' places after global placement, each on the register nearest its centre, so that they lie in the unit's rows and near its logic; the legaliser then spreads a group's cells around that spot. The 689 spares and 53 ties are about 1% of the placed cells and 0.3% of the core's area.
 
-The gates and ties are ``dont_touch``, so no repair takes them. The flip-flops are left free, since the tree builder stops on a ``dont_touch`` flip-flop: each hangs on the free clock like any register, so a fix that needs a state bit finds it clocked. They are created after the scan chains are stitched and stay out of them, their scan enable tied low. Every name starts with ``spare_``, followed by the unit, the group and the kind (``spare_tc2_7_nand2``), so a script finds them. The cell census, the Vt mix and the floorplan and scan checks count them apart, the unit picture draws each group as a ring, and ``scripts/spare_cells.tcl`` (``make spare-cells``, one of the own checks) lists the groups and their places, measures each register's distance to the nearest group of its unit, and fails where a group lacks a kind, an input is not tied by its group's tie, an output drives a net, a gate or tie is not ``dont_touch`` or a spare flip-flop takes the scan enable. The integration notes list the kinds, counts and places of the released layout.
+The gates and ties are ``dont_touch``, so no repair takes them. ``global_connect`` skips ``dont_touch`` cells, so their supply pins stay off VDD and VSS, under the rails, until the finishing stage frees them for its ``global_connect`` and sets them ``dont_touch`` again; on the first layout of release 1.1, built before that step, sign-off's ``grid`` check found those 1,378 pins on no supply net. The flip-flops are left free, since the tree builder stops on a ``dont_touch`` flip-flop: each hangs on the free clock like any register, so a fix that needs a state bit finds it clocked. They are created after the scan chains are stitched and stay out of them, their scan enable tied low. Every name starts with ``spare_``, followed by the unit, the group and the kind (``spare_tc2_7_nand2``), so a script finds them. The cell census, the Vt mix and the floorplan and scan checks count them apart, the unit picture draws each group as a ring, and ``scripts/spare_cells.tcl`` (``make spare-cells``, one of the own checks) lists the groups and their places, measures each register's distance to the nearest group of its unit, and fails where a group lacks a kind, an input is not tied by its group's tie, an output drives a net, a gate or tie is not ``dont_touch`` or a spare flip-flop takes the scan enable. The integration notes list the kinds, counts and places of the released layout.
 
 Repeatable build
 ----------------
@@ -510,7 +510,7 @@ Any clean build of a release commit must give the released layout and views byte
 - The tree stage takes the macros in the order of their names, and the drivers that it sizes up for the slew in the order of theirs.
 - Detailed routing repeats only at a fixed thread count, so the back end pins its own (``BACKEND_THREADS``).
 
-Each stage was run twice on the same input database at its pinned thread count and its outputs compared byte for byte; the release record gives the table, and the two builds of the release commit compare every stage's output.
+The placement and tree stages were each run a second time on the same input database at their pinned thread counts, and gave the same output byte for byte; the two builds of release 1.1 then ran every stage on equal inputs and gave equal outputs at every stage (``runs/release_1_1.rst``). What is left is the time of writing: ``flow/stream.py`` stamps the dates of the GDS's library and structure records and ``write_spef`` the ``*DATE`` line of each SPEF, so those files differ between builds in those fields alone. Pinning them changes the release's GDS and SPEF files and waits for the next release.
 
 Budgets
 -------
@@ -638,7 +638,7 @@ Taken in these shares, each controller holds about 11,400 cells of the netlist a
 
 ``NUM_TC`` stays at 4, the planned value of the accepted range of 3 to 5. The requirements put masters 0 and 1 on the north edge and 2 and 3 on the east edge and count 12 macros, two FIFO macros for each of four controllers, and the block's bandwidth is four beats a cycle each way. Three controllers would come to about 48,600 cells at synthesis, nearer the requirements' estimate of about 50,000 placed cells, but they would drop a master, two macros and a quarter of the bandwidth. The estimate is therefore exceeded, and the count above is the planned size.
 
-The closing layout (the routed layout of the clean ``make signoff`` of commit 0266d9f, ``runs/signoff_run13.rst``) has 67,638 placed cells, without taps, fill and macros: 59,356 of the netlist and its resizing, 3,765 hold cells, 972 copies of clock gates and 731 clock buffers, 2,142 repair buffers, 656 input port buffers and 16 scan output buffers (``scripts/cell_census.tcl``). The layout of commit 61e617e had 67,950 with 3,632 hold cells, and the second layout 79,103 with 9,925.
+The layout of release 1.1 (``runs/release_1_1.rst``) has 69,028 placed cells without taps, fill, macros and spare cells, and 742 spare cells: 59,438 of the netlist and its resizing, 3,812 hold cells, 1,692 copies of clock gates and 1,201 clock buffers, 2,213 repair buffers, 656 input port buffers and 16 scan output buffers (``scripts/cell_census.tcl``); the smaller clock leaves of release 1.1 took about 1,400 cells more than release 1.0. The closing layout of release 1.0 (the routed layout of the clean ``make signoff`` of commit 0266d9f, ``runs/signoff_run13.rst``) had 67,638 placed cells, without taps, fill and macros: 59,356 of the netlist and its resizing, 3,765 hold cells, 972 copies of clock gates and 731 clock buffers, 2,142 repair buffers, 656 input port buffers and 16 scan output buffers (``scripts/cell_census.tcl``). The layout of commit 61e617e had 67,950 with 3,632 hold cells, and the second layout 79,103 with 9,925.
 
 Models
 ------

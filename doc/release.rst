@@ -1,12 +1,144 @@
-Murex-DMA release 1.0
-=====================
+Murex-DMA releases
+==================
+
+Each release hands ``murex_dma``, the event-triggered parameter-set DMA controller with four AXI4 masters, to chip integration as one hard block on ASAP7 at 1.25 ns at the slow corner: the frozen RTL, a layout and the views built from it. How the block is connected, clocked, reset, powered and timed at the SoC is given in the Murex-DMA integration notes, and its ports and registers in the Murex-DMA interface specification.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit bab0103: the frozen RTL in the frozen outline, against the same locked limits, with a build that repeats exactly, a clock leaf slew target of 54 ps at TT, and spare cells for metal-only fixes. Its views (``views/``) were released from the layout of build A, the first build of its scripts, and ``make signoff`` of the release commit in a clean clone with an empty build folder (build B) built the same layout again, stage by stage byte for byte. Its figures are those of build B's recorded sign-off run (sign-off run 17, ``runs/signoff.csv``), of its release run (sign-off run 18) and of the own checks on its layout, recorded in ``runs/release_1_1.rst``. Both runs gave SIGNOFF PASS, ``rebuilt`` found the released views equal to build B's, and every own check passed, so release 1.1 is signed off. It replaces release 1.0, whose clean rebuild failed (below).
+
+What changed since 1.0, and why
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Why
+     - Effect
+   * - ``optimize_mirroring`` replaced by the flow's own mirroring in the order of the cells' names (``flow/mirror.tcl``), in the placement and tree stages and after the route stage's legalisation
+     - it orders its work by the nets' addresses in memory, so a clean build of 1.0 left the released layout in the tree stage and failed ``rebuilt``
+     - every stage's output of the two builds of 1.1 equal byte for byte; wire and setup at placement and after the tree as with ``optimize_mirroring`` (331,835 against 331,567 um and +55.24 against +55.42 ps at placement)
+   * - clock leaves of at most 14 loads over 18 um, larger leaf cells, and a flow stop where a clock pin reads over 54 ps at TT after routing (44 ps on the tree stage's estimate)
+     - 1.0's clock pins read 59.7 ps at TT, and 62.29 ps in its failed rebuild, against 60 ps
+     - worst clock pin 35.6 ps at TT; mean insertion 283.6 ps at SS; 1,400 more clock cells
+   * - 53 spare groups (689 cells of 13 kinds and 53 ties), placed per unit after global placement
+     - a fix after tape-out should need new metal only
+     - every register within 20.5 to 43.7 um of a group of its unit; ``structure``, ``equiv``, ``rtl`` and ``gatesim`` pass with them
+   * - the finishing stage ties the spare gates and ties to the supplies
+     - ``global_connect`` skips ``dont_touch`` cells, and sign-off's ``grid`` check failed on their 1,378 supply pins on build A's first finished layout
+     - ``grid`` and ``ir`` pass
+   * - ``make signoff`` writes the processor, cores and thread counts of the build (``build/signoff/machine.txt``); the own checks gain ``make spare-cells``
+     - a build record must name its machine
+     - 
+
+Sign-off of 1.1
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+     - Run
+   * - Verdict, recorded run on the flow's layout
+     - SIGNOFF PASS, 29 checks passed, figures written to ``runs/signoff.csv``
+     - sign-off run 17
+   * - Verdict with the release bars, same layout
+     - SIGNOFF PASS, 30 checks passed, record 19 of 19 equal
+     - sign-off run 18
+   * - Released views against the clean build
+     - ``rebuilt`` 4 of 4: the LEF and the SS, TT and FF models equal
+     - sign-off runs 17 and 18
+   * - Stage outputs of the two builds
+     - equal byte for byte at every stage; the GDS and SPEF files equal but for their dates of writing
+     - builds A and B (``runs/release_1_1.rst``)
+   * - Hold ECO
+     - not run: run 17 met hold at every corner
+     - ``make signoff`` of build B
+   * - Own checks
+     - all pass: scan flush, four-state reset, Vt mix, withdrawn shapes, floorplan and scan targets, spare cells
+     - ``make own-checks`` in build B
+   * - Checks not applicable
+     - frozen, antenna, levels, faults
+     - sign-off runs 17 and 18
+
+Figures of 1.1
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (run 17)
+     - Release 1.0 (run 13)
+   * - setup, functional at SS; shift at SS
+     - +42.3 ps; +1,090.4 ps
+     - +27.5 ps; +1,080.4 ps
+   * - hold, both modes, SS, TT, FF
+     - +15.6, +8.7, +3.9 ps
+     - +9.2, +7.3, +3.9 ps
+   * - clock-pin slew at TT (limit 60 ps, target 54 ps)
+     - 35.6 ps
+     - 59.7 ps
+   * - mean ``clk`` arrival at SS, register skew, port register skew
+     - 283.6, 63.7 and 26.0 ps
+     - 286.4, 69.8 and 30.1 ps
+   * - static IR drop, VSS and VDD
+     - 1.66% (11.6 mV) and 1.53% (10.7 mV)
+     - 1.64% and 1.52%
+   * - power at TT on the workload run (estimate)
+     - 59.5 mW, 48.3 mW of it in the macros
+     - 57.4 mW, 48.3 mW
+   * - placed cells with the spares, cell area, utilization
+     - 69,770, 11,348 um2, 67.0%
+     - 67,638, 10,969 um2, 65.3%
+   * - spare cells
+     - 53 groups, 689 cells and 53 ties
+     - none
+   * - hold cells
+     - 3,812
+     - 3,765
+   * - wire, vias, router markers
+     - 464,193 um, 832,928, 0
+     - 464,189 um, 816,933, 0
+   * - coverage, mutants
+     - 98.95% and 98.80%, 29 of 30 and 19 of 20
+     - the same
+   * - SLVT and RVT cells
+     - 171 (0.25%) and 110
+     - 82 (0.12%) and 113
+
+The worst paths of run 17, each at its corner: setup at SS +42.3 ps, from ``g_tc[3].controller.reader.response_id[0]_reg`` to the clock gating check of the gate copy ``_96581__region2``; setup at FF +273.0 ps, from ``evt[59]`` to ``events.missed_any_reg``; hold at SS +15.6 ps, from ``g_tc[1].controller.request[136]_reg`` to ``g_tc[1].controller.reader.generator.array_addr[16]_reg``; hold at FF +3.9 ps, from ``m3_axi_rdata[99]`` to ``g_tc[3].controller.reader.response_data[99]_reg``.
+
+DRC windows
+~~~~~~~~~~~
+
+Each sign-off run checks 51 of the die's 252 windows. Drc runs with further seeds on the release layout, each with an output folder of its own, covered 230 of the 252 windows with the draw of sign-off run 17, 91.3% of the die, all clean: seeds 1 to 6, 10, 13, 15, 16, 20 and 21 (``runs/release_1_1.rst``, section DRC windows). Seeds 7, 8, 9, 11, 12, 14, 17, 18 and 19 were stopped before their deck ran, since their draws added few windows, and are not counted. The 22 windows that no run drew lie over the SRAM macros, but three.
+
+Open items of 1.1
+~~~~~~~~~~~~~~~~~
+
+- Hold cells number 3,812, above the plan's 3,500. 2,125 stand on scan steps, 594 of them added at the global route stage; the chains are walked in tree order on the tree stage's estimate, not on the routed arrivals (the plan, section Clock structure).
+- 22 of the 252 windows, over the macros but three, have not been checked by sign-off's DRC deck.
+- The GDS and SPEF files carry their dates of writing, so they differ between builds in those fields alone.
+- Hold at FF is +3.9 ps, closed in the finishing stage by Vt twins.
+- No metal-only fix has yet been made with the spare cells; the routing ECO was not run on the 1.1 layout, and no ECO layout has been signed off. The spare gates and ties have their supply pins tied only from the finishing stage on.
+- The route stage's repeatability rests on the two builds alone, not on a third run on one input.
+- A development run on a layout of release 1.0's development (commit d03527b) failed ``rtl`` with 362 RTL registers without a partner; it has not been seen since, and its cause is not found.
+- Mutants 12 and 94 survive, as in release 1.0.
+- The SRAM macros have typical-only timing views with a 10% derate, so power, IR drop and every timing figure of a macro path are estimates.
+
+Release 1.0
+-----------
 
 Release 1.0 hands ``murex_dma``, the event-triggered parameter-set DMA controller with four AXI4 masters, to chip integration as one hard block on ASAP7 at 1.25 ns at the slow corner. It consists of the frozen RTL, the closing layout and the views built from it. How the block is connected, clocked, reset, powered and timed at the SoC is given in the Murex-DMA integration notes, and its ports and registers in the Murex-DMA interface specification.
 
 Release 1.0 is commit 0266d9f. It is made from the closing layout, the flow's own layout of the clean ``make signoff`` of that commit, whose last sign-off step is ``signoff run --release``. Its figures are those of that build's recorded sign-off run (sign-off run 13, ``runs/signoff.csv``), of its release run (sign-off run 14), both recorded in ``runs/signoff_run13.rst``, and of the own checks on that layout. Both runs gave SIGNOFF PASS, and every own check passed, so release 1.0 is signed off. An earlier version of this note named commit c49e32b as release 1.0 without a sign-off; that commit is replaced by this one.
 
 Rebuild of release 1.0
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 A clean build of release 1.0 does not repeat it. A later ``make signoff`` of commit c405e49, whose flow equals that of 0266d9f, in a fresh clone with an empty build folder and 14 back-end threads, on a machine of the same kind (15 cores, 48 GB), took 1 h 55 min and exited 2. Its recorded run and its ``--release`` run both gave ``SIGNOFF FAIL murex_dma (not signed off)``, each failing two checks:
 
@@ -16,7 +148,7 @@ A clean build of release 1.0 does not repeat it. A later ``make signoff`` of com
 Every other check passed, the own checks too: setup +28.5 ps, hold +4.0 ps, power 57.36 mW, 67,638 cells. Its placement mirrored 19,254 cells (the release's builds 19,255 and 19,254), its first global route came to 593,603 um as in the release's builds and its second to 603,662 um against 603,652, its detailed route took 8 iterations against 7, and its finishing stage made 127 hold swaps against 113 and no slew swap against one. Its databases equal the release builds' up to placement (MD5 of ``place.odb`` 004ffb9a0e07, the closing build's) and part at the tree stage (``cts.odb`` c111e4f1030a against b73916afe1e2). Two runs of the tree stage on the closing build's placement database gave equal databases after every step up to ``optimize_mirroring`` and different ones after it, one of them c111e4f1030a. So the statement above, that a clean build of the release commit gives SIGNOFF PASS, held for the project's two builds only and does not hold for release 1.0 in general. Release 1.1 is to mend this.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -49,7 +181,7 @@ Contents
 The released LEF and Liberty must equal those built from the layout that sign-off judges, and sign-off's ``rebuilt`` check compares them. They were released from the layout of a first build of the same scripts (commit 0266d9f), and the clean build of the release commit built its own and compared them in runs 13 and 14.
 
 Sign-off
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -76,7 +208,7 @@ Sign-off
 ``signoff/pending`` is empty.
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -167,7 +299,7 @@ Figures
      - own checks on the final netlist
 
 Worst paths
------------
+~~~~~~~~~~~
 
 The worst paths of sign-off run 13, both modes, each at its corner:
 
@@ -204,7 +336,7 @@ The worst paths of sign-off run 13, both modes, each at its corner:
      - ``g_tc[0].controller.writer.data_buffer.out_data[83]_reg/QN`` to ``m0_axi_wdata[66]``
 
 Open items and known weaknesses
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Hold cells number 3,765, above the plan's 3,500.
 - The placement and tree stages' ``optimize_mirroring`` orders its work by the nets' addresses in memory, so two builds can place a few cells in other orientations. The two builds of the release commit differed in one flip-flop after placement and were equal after the tree. A build that stays different would fail ``rebuilt``. Dropping both calls changes the layout and waits for a build that releases views of its own.
@@ -217,7 +349,7 @@ The SRAM macros have typical-only timing views, which the constraints derate by 
 Two mutants of the drawn 30 survive in sign-off run 13, as in the runs before it. Survivor 12 holds a controller clock gate's scan enable at 1, so the gate stays open in functional mode, and survivor 94 holds the ring bridge's ``request_seen_low`` at 0, so the read data is loaded while an access whose request fell is still running. No bench run tells either apart from the design yet. Both stay listed, and neither was removed by a change to the design.
 
 What was not run
-----------------
+~~~~~~~~~~~~~~~~
 
 - DRC on the 201 windows that the deck did not sample in each run.
 - A shift-mode Liberty model of the closing layout, and the flat shift comparison at FF.
@@ -225,6 +357,6 @@ What was not run
 - Timing of the block inside the SoC, and any silicon measurement.
 
 Rebuilding
-----------
+~~~~~~~~~~
 
 ``make signoff`` builds everything from a clean checkout and runs sign-off and the own checks. The views of a layout are built with ``make views LAYOUT_DIR=<layout folder>``, the released copies with ``make views-release`` and the same folder, and ``signoff run signoff/murex_dma.toml -D layout=<layout folder>`` then checks them against that layout.

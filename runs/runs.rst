@@ -7,7 +7,7 @@ The RTL and script columns give the commit that each run was built from. Where a
 
 Place 1 and place 2 ran on the RTL of a7ae685. Synthesis of that RTL gives their 69,440 cells with the synthesis script of a7ae685 and their 63,479 cells with that of 2ae2fd7, while the RTL of b2d7f06 gives 63,381. The RTL of place 4 was committed in 664681c eleven minutes after the run began, and synthesis of 664681c with the script of 2ae2fd7 reproduces its netlist byte for byte. Every later run starts from that netlist, so all of them are on 664681c, the frozen RTL.
 
-``make pictures`` draws the placed cells by unit and the global-route congestion of a database (``PICTURE_DB``, by default ``build/flow/grt.odb``) into ``build/pictures``. A routed layout's pictures are kept here as ``units_RUN.png`` and ``congestion_RUN.png`` under the name of its row (``units_route2.png``), and the closing layout's as ``units_closing.png`` and ``congestion_closing.png``. Those two and ``final_closing.png``, the routed layout, are of the closing build of commit 0266d9f (:doc:`signoff_run13`).
+``make pictures`` draws the placed cells by unit and the global-route congestion of a database (``PICTURE_DB``, by default ``build/flow/grt.odb``) into ``build/pictures``. A routed layout's pictures are kept here as ``units_RUN.png`` and ``congestion_RUN.png`` under the name of its row (``units_route2.png``), and the closing layout's as ``units_closing.png`` and ``congestion_closing.png``. Those two and ``final_closing.png``, the routed layout, are of the closing build of commit 0266d9f (:doc:`signoff_run13`), and ``units_release_1_1.png``, ``congestion_release_1_1.png`` and ``final_release_1_1.png`` of build A of release 1.1, whose layout build B repeats (:doc:`release_1_1`).
 
 .. list-table::
    :header-rows: 1
@@ -331,3 +331,80 @@ Place 1 and place 2 ran on the RTL of a7ae685. Synthesis of that RTL gives their
      - 0 (router), clean (deck, 51 of 252 windows)
      - 10,969
      - :doc:`signoff_run13`
+   * - tree 1.1-a
+     - 664681c
+     - uncommitted at 17:46, nearest commit 8bf2977 (leaves of 18 loads over 20 um)
+     - tree stage on the 1.1 placement with 52 spare groups
+     - +12.9
+     - 0
+     - +1.1
+     - not run
+     - not run
+     - 3,319 hold cells; worst clock pin 41.3 ps at TT (estimate)
+     - :doc:`release_1_1`
+   * - build A of release 1.1
+     - 664681c
+     - 8bf2977, finishing stage of bab0103
+     - routed, finished and views (released in bab0103)
+     - +42.3
+     - 0
+     - +3.9
+     - 0
+     - 0 (router, 6 iterations)
+     - 11,348
+     - :doc:`release_1_1`
+   * - sign-off 15
+     - 664681c
+     - 8bf2977, build A before the finishing stage of bab0103
+     - partial run (no drc, function checks or record) on build A's first finished layout: grid and ir failed on the spare cells' open supply pins, 20 checks passed
+     - +42.3
+     - 0
+     - +3.9
+     - 0
+     - not run
+     - 11,348
+     - :doc:`release_1_1`
+   * - sign-off 16
+     - 664681c
+     - bab0103, build A
+     - ``power`` and ``ir`` alone on build A's finished layout (and ``grid`` and ``placement`` in a run of their own): pass, 1.66% drop on VSS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 11,348
+     - :doc:`release_1_1`
+   * - build B of release 1.1 (sign-off 17)
+     - 664681c
+     - bab0103, clean clone, empty build folder
+     - ``make signoff``: every stage equal to build A's; recorded run SIGNOFF PASS, 29 checks, record written
+     - +42.3
+     - 0
+     - +3.9
+     - 0
+     - 0 (router), clean (deck, 51 of 252 windows)
+     - 11,348
+     - :doc:`release_1_1`
+   * - sign-off 18
+     - 664681c
+     - bab0103, same build
+     - whole sign-off run with the release bars
+     - +42.3
+     - 0
+     - +3.9
+     - 0
+     - 0 (router), clean (deck, the same 51 windows)
+     - 11,348
+     - :doc:`release_1_1`
+   * - drc runs, seeds 1 to 6, 10, 13, 15, 16, 20, 21
+     - 664681c
+     - bab0103, build A's layout
+     - ``signoff run --only drc --seed N``, 2 cores each under ``nice``: all clean; with run 17, 230 of 252 windows
+     - 
+     - 
+     - 
+     - 
+     - clean (deck)
+     - 
+     - :doc:`release_1_1`

@@ -2,55 +2,60 @@
 
 Murex-DMA is the event-triggered parameter-set DMA controller of a baseband DSP SoC, one instance per DSP cluster. Sixty-four event inputs select channels, four priority queues feed a parameter processor that reads a 256-bit three-dimensional parameter set from four 128x64 SRAM banks in one cycle, and four transfer controllers move the data over their own AXI4 master ports (40-bit addresses, 128-bit data, 16 outstanding reads by ID, byte realignment). Registers and the parameter RAM are reached over a byte-wide register ring in its own clock domain. The block is built flat as `murex_dma` on ASAP7 with the core clock at 1.25 ns at the slow corner.
 
-<img src="runs/final_closing.png" width="480" alt="routed murex_dma: parameter RAM at the centre, FIFO macro pairs on the north and east edges">
+<img src="runs/final_release_1_1.png" width="480" alt="routed murex_dma release 1.1: parameter RAM at the centre, FIFO macro pairs on the north and east edges">
 
 ## Targets and results
 
-This is release 1.0 (`doc/release.rst`), commit 0266d9f. The commits after it change documents, records and `scripts/port_slacks.py`; a change of the placement stage made after it was taken back, so the flow equals that of 0266d9f. Its figures come from `make signoff` on a clean checkout of commit 0266d9f (an empty `build/`, 14 threads for the back end, 12 cores for sign-off), recorded in `runs/signoff_run13.rst`: sign-off run 13 on the flow's own layout, recorded in `runs/signoff.csv`, sign-off run 14 with the release bars on the same layout, and the own checks on that layout. Every timing and power figure that involves an SRAM macro rests on the typical-only macro views with a 10% derate, so it is an estimate.
+This is release 1.1 (`doc/release.rst`), commit bab0103, the frozen RTL in the frozen outline with a build that repeats (every stage output equal, the GDS and SPEF files but for their dates), a clock leaf slew target of 54 ps at TT and spare cells for metal-only fixes. The commits after it change documents and records only. Its figures come from `make signoff` of commit bab0103 in a clean clone with an empty `build/` folder (build B, 14 back-end threads, 12 cores for sign-off, on an AMD EPYC machine of 15 cores and 47 GiB), recorded in `runs/release_1_1.rst`: sign-off run 17 on the flow's own layout, recorded in `runs/signoff.csv`, sign-off run 18 with the release bars on the same layout, and the own checks on that layout. The views were released from build A, a first build of the same scripts, and every stage's output of build B equals build A's byte for byte, the GDS and SPEF files but for their dates of writing. Every timing and power figure that involves an SRAM macro rests on the typical-only macro views with a 10% derate, so it is an estimate.
 
-**Signed off: SIGNOFF PASS from a clean build.** The clean `make signoff` of commit 0266d9f gave SIGNOFF PASS in its recorded run 13 (29 checks passed, the record written) and in its release run 14 (30 checks passed, its figures equal to the record), and every own check passed on its layout. The released LEF and Liberty models, built from a first build of the same scripts, equal those of this build (`rebuilt`). `signoff/pending` is empty.
+**Signed off: SIGNOFF PASS from a clean build of the release commit.** Build B gave SIGNOFF PASS in its recorded run 17 (29 checks passed, the record written) and in its release run 18 (30 checks passed, its figures equal to the record), and every own check passed on its layout. The released LEF and Liberty models, built from build A, equal build B's (`rebuilt`, 4 of 4). `signoff/pending` is empty.
 
-**A clean build of release 1.0 does not repeat it.** A later `make signoff` of commit c405e49, whose flow equals that of 0266d9f, in a fresh clone with an empty build folder and 14 back-end threads, on a machine of the same kind (15 cores, 48 GB), took 1 h 55 min and exited 2: its recorded run and its `--release` run both gave SIGNOFF FAIL, each failing two checks. `rebuilt` passed 1 of 4 items: the SS, TT and FF models differ from the released ones in 2,091, 1,911 and 1,793 entries (for example `m0_axi_arready` rise constraint -30.67 against -29.14 ps at SS), the LEF is equal. `clocks` passed 14 of 16 items: the clock-pin slew read 62.29 ps at TT against 60 ps at `completion.null_bits[28]_reg/CLK` in both modes, 5 of 14,537 pins over. Every other check and own check passed (setup +28.5 ps, hold +4.0 ps, 57.36 mW, 67,638 cells). That build's databases equal the release builds' up to placement (MD5 004ffb9a0e07 of `place.odb`) and part at the tree stage (c111e4f1030a against b73916afe1e2 of the closing build); two runs of the tree stage on the closing build's placement database here gave equal databases up to its `optimize_mirroring` and different ones after it, one of them c111e4f1030a. So the statement above, that a clean build of the release commit gives SIGNOFF PASS, does not hold for release 1.0: it held for the project's two builds only. Release 1.1 is to mend this (`doc/release.rst`).
+**Release 1.0 did not rebuild.** A later `make signoff` of commit c405e49, whose flow equals that of release 1.0 (commit 0266d9f), in a fresh clone with an empty build folder and 14 back-end threads, on a machine of the same kind (15 cores, 48 GB), took 1 h 55 min and exited 2: its recorded run and its `--release` run both gave SIGNOFF FAIL, each failing two checks. `rebuilt` passed 1 of 4 items: the SS, TT and FF models differ from the released ones in 2,091, 1,911 and 1,793 entries (for example `m0_axi_arready` rise constraint -30.67 against -29.14 ps at SS), the LEF is equal. `clocks` passed 14 of 16 items: the clock-pin slew read 62.29 ps at TT against 60 ps at `completion.null_bits[28]_reg/CLK` in both modes, 5 of 14,537 pins over. Every other check and own check passed. That build's databases equal the release builds' up to placement and part at the tree stage, whose `optimize_mirroring` orders its work by the nets' addresses in memory; two runs of the 1.0 tree stage on one placement database here were equal after every step before it and different after it. So release 1.0's statement that a clean build of its commit gives SIGNOFF PASS held for the project's two builds only. Release 1.1 replaces both calls with the flow's own mirroring in the order of the cells' names.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Transfer controller throughput | at least 0.95 beats a cycle | 1.000 | sign-off run 13, bench `test=workload` |
-| Event to request latency | at most 7 cycles | 6 | sign-off run 13, bench `test=latency` |
-| Submission interval | at most 2.0 cycles | 2.000 | sign-off run 13, bench `test=latency` |
-| Set read to write-back | at most 4 cycles | 3 on every set access | sign-off run 13, every bench run |
-| Coverage | 90% of lines and branches | 99.0% and 98.8% | sign-off run 13 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | sign-off run 13 |
-| Setup at SS, 1.25 ns | 0 | +27.5 ps (functional), +1.08 ns (shift) | sign-off run 13 |
-| Hold at SS, TT and FF | 0 | +9.2, +7.3 and +3.9 ps, both modes | sign-off run 13 |
-| Clock-pin slew, port register skew | 60 ps at TT, 62.5 ps | 59.7 ps, 30.1 ps | sign-off run 13 |
-| Clock insertion and skew at SS | plan: 320 ps, 70 ps | mean 286.4 ps, registers from 256.2 to 326.0 ps, gated-to-free gap 7.4 ps | the project's clock report of the flow's layout |
-| Hold cells | plan: 3,500 | 3,765 (9,925 on the second layout) | cell census of the flow's layout |
-| Outline | 174.64 x 130.98 um die, 22,875 um2 at most | 174.64 x 130.98 um (22,874 um2), 54.9% at synthesis, 65.3% placed | sign-off run 13, floorplan check |
-| Cells | about 50,000 | 67,638 placed (59,561 synthesized) | cell census of the flow's layout |
+| Transfer controller throughput | at least 0.95 beats a cycle | 1.000 | sign-off run 17, bench `test=workload` |
+| Event to request latency | at most 7 cycles | 6 | sign-off run 17, bench `test=latency` |
+| Submission interval | at most 2.0 cycles | 2.000 | sign-off run 17, bench `test=latency` |
+| Set read to write-back | at most 4 cycles | 3 on every set access | sign-off run 17, every bench run |
+| Coverage | 90% of lines and branches | 99.0% and 98.8% | sign-off run 17 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | sign-off run 17 |
+| Setup at SS, 1.25 ns | 0 | +42.3 ps (functional), +1.09 ns (shift) | sign-off run 17 |
+| Hold at SS, TT and FF | 0 | +15.6, +8.7 and +3.9 ps, both modes | sign-off run 17 |
+| Clock-pin slew | 60 ps at TT; plan's leaf target 54 ps | 35.6 ps (59.7 ps on release 1.0) | sign-off run 17; the flow's own TT check reads the same after routing |
+| Port register skew | 62.5 ps | 26.0 ps | sign-off run 17 |
+| Clock insertion and skew at SS | plan: under 300 ps mean, 70 ps | mean 283.6 ps, registers from 256.1 to 319.8 ps, gated-to-free gap 8.0 ps | the project's clock report of the flow's layout |
+| Hold cells | plan: 3,500 | 3,812 (3,765 on release 1.0), 56% of them on scan steps | cell census and `scripts/hold_cells.tcl` of the flow's layout |
+| Spare cells | about 1% of the placed cells, every unit | 53 groups of 13 kinds: 689 spare cells and 53 ties (1.07%), each register within 20.5 to 43.7 um of a group of its unit | own checks (spare cells) |
+| Repeatable build | any clean build gives the released layout | every stage's output of build B equal to build A's, byte for byte, the GDS and SPEF files but for their dates of writing | `runs/release_1_1.rst` |
+| Outline | 174.64 x 130.98 um die, 22,875 um2 at most | 174.64 x 130.98 um (22,874 um2), 54.9% at synthesis, 67.0% placed | sign-off run 17, floorplan check |
+| Cells | about 50,000 | 69,028 placed and 742 spare cells (59,561 synthesized) | cell census of the flow's layout |
 | SRAM macros, no withdrawn shape | 12 | 4 `fakeram7_128x64`, 8 `fakeregfile_64x64`, no withdrawn shape in the final netlist | own checks |
-| SLVT share | at most 32% | 0.12% (82 SLVT cells, and 113 RVT of the hold swaps) | own checks (Vt mix) |
-| Static IR drop | at most 3% per rail, 2 mW a macro | 1.64% (11.5 mV) on VSS, 1.52% on VDD | sign-off run 13 |
-| Routing, DRC, LVS | clean | 0 router markers and 0 opens; kit deck clean on the 51 of 252 windows that it sampled; LVS by tracing, clean | sign-off run 13 |
-| RTL against the final netlist | equal | `rtl` passed in runs 12 to 14 (14,550 registers proved by name); `equiv` proves the final netlist equal to the synthesized one | sign-off runs 12 to 14 |
-| Released views equal a fresh build | equal | equal: the LEF and the SS, TT and FF models of the clean build equal the released ones | sign-off runs 13 and 14 |
-| Ports | each input and output buffered | 656 inputs and 16 scan outputs buffered | sign-off run 13 |
-| Scan shift, 16 chains | every chain flushes | pass, 16 chains, 14,537 flip-flops | own checks (scan flush) |
+| SLVT share | at most 32% | 0.25% (171 SLVT cells, and 110 RVT of the hold swaps) | own checks (Vt mix) |
+| Static IR drop | at most 3% per rail, 2 mW a macro | 1.66% (11.6 mV) on VSS, 1.53% on VDD | sign-off run 17 |
+| Routing, DRC, LVS | clean | 0 router markers and 0 opens; kit deck clean on every window that it drew: 230 of the 252 windows in the union of 13 clean draws (91.3%), the 22 others over the SRAM macros but three; LVS by tracing, clean | sign-off runs 17 and 18, drc runs with seeds 1 to 6, 10, 13, 15, 16, 20 and 21 |
+| RTL against the final netlist | equal | `rtl` passed; `equiv` proves the final netlist equal to the synthesized one, spares in | sign-off runs 17 and 18 |
+| Released views equal a fresh build | equal | equal: the LEF and the SS, TT and FF models of build B equal the released ones; every stage output of the two builds equal, the GDS and SPEF files but for their dates of writing | sign-off runs 17 and 18 |
+| Ports | each input and output buffered | 656 inputs and 16 scan outputs buffered | sign-off run 17 |
+| Scan shift, 16 chains | every chain flushes | pass, 16 chains, 14,537 flip-flops; 53 spare flip-flops outside them | own checks (scan flush, floorplan and scan) |
 | Four-state reset | no control output unknown | pass on the synthesized and the final netlist | own checks (four-state reset) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS in run 13 (29 checks, recorded) and in run 14 with the release bars (30 checks, record 19 of 19 equal) | sign-off runs 13 and 14 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS in run 17 (29 checks, recorded) and in run 18 with the release bars (30 checks, record 19 of 19 equal) | sign-off runs 17 and 18 |
 
 ## Status
 
-Closed: the specification, plan, rebank note and review table (`doc/`), the full-size RTL, the bench with its figures met, the Murphi models (`make model`), and the flow from RTL to GDS with a designed floorplan, power grid, scan and clock structure. The clock structure copies each clock gate by region and puts every register two cells below the tree's leaves: the mean insertion is 286 ps at SS and the hold cells number 3,765, against 446 ps and 9,925 on the second layout. The scan outputs have buffers of their own. Hold, setup and slew are closed in the flow, last by Vt twins of the same footprint on the finishing stage's parasitics, and `make signoff` runs the hold ECO (`make eco-vt`) and a second recorded run only where the first run misses hold, which it did not. The released views equal those of the clean build (`rebuilt`), and `signoff/pending` is empty.
+Closed: the specification, plan, rebank note and review table (`doc/`), the full-size RTL, the bench with its figures met, the Murphi models (`make model`), and the flow from RTL to GDS with a designed floorplan, power grid, scan and clock structure. Release 1.1 adds three things. The build repeats: the flow's own mirroring in the order of the cells' names replaces `optimize_mirroring`, whose order followed memory addresses, the placement and tree stages were each run twice on one input with equal outputs, and the two builds of the release commit are equal at every stage, byte for byte, but for the dates of writing in the GDS and SPEF headers. The clock leaves are sized for a target of 54 ps at TT, which the flow checks after the tree, after routing and after finishing: the worst clock pin reads 35.6 ps at TT against 59.7 ps on release 1.0, with the mean insertion at 283.6 ps at SS. The base layers carry 53 groups of spare cells of 13 kinds for metal-only fixes (`doc/integration.rst`, section Spare cells), with which `structure`, `equiv`, `rtl` and `gatesim` pass. Hold, setup and slew are closed in the flow, last by Vt twins of the same footprint on the finishing stage's parasitics; `make signoff` runs the hold ECO and a second recorded run only where the first run misses hold, which it did not. `signoff/pending` is empty.
 
 Open:
-- Hold cells number 3,765, above the plan's 3,500 and the aim of fewer than 3,000 (`runs/clock_structure.rst`).
-- The placement and tree stages' `optimize_mirroring` orders its work by the nets' addresses in memory. The two builds of commit 0266d9f placed one flip-flop in opposite orientations, which the tree stage's call put back, so their final layouts were equal; another build may differ and then fail `rebuilt`. Without it two placement runs were equal byte for byte. Dropping both calls changes the layout, so it waits for a build that releases views of its own (`runs/signoff_run13.rst`).
-- The routing ECO (`make eco`) is shown on the second route's layout and on the layout of commit 61e617e (`runs/eco_routing.rst`), but not on the closing layout, and no sign-off run has judged a layout that it made.
-- Sign-off's DRC deck ran on 51 of the die's 252 windows, which it draws at random; the other windows were not checked in these runs.
-- The margins are thin: setup at SS is +27.5 ps, hold at FF +3.9 ps (closed in the finishing stage by Vt twins) and the clock-pin slew at TT 59.7 ps against 60 ps.
-- A development sign-off run on the layout of commit d03527b failed `rtl` with 362 RTL registers without a partner, most of them registers that synthesis merged across units; it has not been seen since, and its cause is not found.
+- Hold cells number 3,812, above the plan's 3,500 and the aim of fewer than 3,000. 2,125 of them stand on scan steps, 594 of those added at the global route stage, where the routed clock arrivals differ from those by which the tree stage ordered the chains (the plan, section Clock structure). A walk of the chains on the global route's arrivals was not tried.
+- Sign-off's DRC deck has seen 230 of the release layout's 252 windows over 13 clean runs (sign-off run 17 and drc runs with seeds 1 to 6, 10, 13, 15, 16, 20 and 21); the other 22, over the macros but three, have not been checked by it (`runs/release_1_1.rst`, section DRC windows).
+- The GDS and SPEF files of a build carry the time of writing in their headers (GDS record dates, the SPEF `*DATE` line), so those files differ between builds there and only there; pinning them changes the release's files and waits for the next release.
+- The margins at FF are thin: hold +3.9 ps, closed in the finishing stage by Vt twins. Setup at SS is +42.3 ps and the clock-pin slew 35.6 ps against 60 ps.
+- No metal-only fix has been made with the spare cells yet, the routing ECO (`make eco`) has not been run on the 1.1 layout, and no sign-off run has judged an ECO layout. The spare gates' supply pins are tied only in the finishing stage, since `global_connect` skips `dont_touch` cells; the placement, tree and route databases have them open under the rails.
+- The route stage was shown to repeat only by the two builds of the release commit, not by a third run on one input, since a run takes 68 minutes and 28.6 GB.
+- A development sign-off run on the layout of commit d03527b (release 1.0's development) failed `rtl` with 362 RTL registers without a partner; it has not been seen since, and its cause is not found.
+- Mutants 12 (a controller clock gate's scan enable stuck at 1) and 94 (the ring bridge's `request_seen_low` stuck at 0) survive; no bench run tells them apart from the design yet.
 
-`make signoff` rebuilds everything from a clean checkout: the flow to the routed layout and its views, a recorded sign-off run, the hold ECO and a second run only where the first misses hold, a last sign-off run with the release bars, and the own checks. On this machine the flow of commit 0266d9f took 1 h 51 min from synthesis to the views (routing 72 min and 27.6 GB; no other stage over 3.3 GB), the whole `make signoff` 2 h 52 min with 27.6 GB at its peak, and sign-off runs 13 and 14 took 27.8 and 28.3 minutes, with 25.3 and 21.9 GB in all their processes at the peak (8.1 GB the largest) on 12 cores (memory as the flow counts it, in units of 10^6 kB).
+`make signoff` rebuilds everything from a clean checkout: the flow to the routed layout and its views, a recorded sign-off run, the hold ECO and a second run only where the first misses hold, a last sign-off run with the release bars, and the own checks. On this machine build B's flow took 2 h 2 min from synthesis to the views, beside other runs (routing 83 min and 28.7 GB; no other stage over 3.3 GB); sign-off runs 17 and 18 took 26.4 and 23.9 minutes on 12 cores, with 23.4 and 23.2 GB in all their processes at the peak (9.8 GB the largest); the whole `make signoff` took 2 h 57 min with 28.8 GB at its peak (memory as the flow counts it, in units of 10^6 kB).
 
 ## RTL freeze
 
@@ -64,12 +69,12 @@ The sign-off tool `signoff` (version 1.6d was used) must be on the path; it is t
 |---|---|
 | `make test` | the landing test: bench, coverage and mutants under `signoff`, the flow through global placement with its checks, and `signoff run --early` |
 | `make place` | synthesis, floorplan, scan swap, power grid, global placement, scan stitching and placement, in `build/flow` |
-| `make finish` | clock tree, routing and the final database and GDS |
+| `make finish` | clock tree, routing and the final database and GDS; after the tree, routing and finishing the flow measures every clock pin at TT (`flow/clock_slew.tcl`) and stops over the plan's leaf target |
 | `make eco` | the routing ECO on a routed layout (`LAYOUT_DIR`): timing repair on the finishing stage's parasitics, then detailed routing of the changed nets only, strip by strip, in `build/flow/eco` (`runs/eco_routing.rst`) |
 | `make eco-vt` | the hold ECO without new wires, from a sign-off run's hold reports (`ROUTED_SIGNOFF`), in `build/flow/eco_vt`; `make signoff` runs it only on a hold miss |
 | `make views` | GDS, abstract LEF, Liberty per corner, netlist, SPEF, SDC and pin order of a layout (`LAYOUT_DIR`, by default `build/flow`), in its `views` folder |
 | `make pictures` | the placed cells by unit and the global-route congestion of a database (`PICTURE_DB`, by default `build/flow/grt.odb`), in `build/pictures` |
-| `make own-checks` | what the sign-off command does not measure: scan shift flush, four-state reset, Vt mix and withdrawn shapes on a layout's netlist (`CHECK_DB`), and the floorplan and scan targets |
+| `make own-checks` | what the sign-off command does not measure: scan shift flush, four-state reset, Vt mix and withdrawn shapes on a layout's netlist (`CHECK_DB`), the floorplan and scan targets, and the spare cells (`make spare-cells`) |
 | `make signoff` | everything from a clean checkout: the flow, the views, a whole `signoff run --record`, the hold ECO and a second recorded run on a hold miss, a last `signoff run --release`, and the own checks |
 | `make model` | the Murphi models of the request pipeline and the read IDs |
 
