@@ -497,7 +497,7 @@ A fix after tape-out should need new metal only, so the base layers carry spare 
      - 1
      - a state bit; its data, scan input and scan enable are tied low
 
-Each unit gets groups in proportion to its registers, two at least, 53 in all: ten for each transfer controller, three for the parameter processor, four for the channels and queues, two for completion and four for the registers and ring. A unit's groups stand at the centres of a k-means split of its registers' places after global placement, each on the register nearest its centre, so that they lie in the unit's rows and near its logic; the legaliser then spreads a group's cells around that spot. The 689 spares and 53 ties are about 1% of the placed cells and 0.3% of the core's area.
+Each unit gets groups in proportion to its registers, two at least, 53 in all: ten for each transfer controller, three for the parameter processor, four for the channels and queues, two for completion and four for the registers and ring. A unit's groups stand at the centres of a k-means split of its registers' places after global placement, each on the register nearest its centre, so that they lie in the unit's rows and near its logic; the legaliser then spreads a group's cells around that spot. The 689 spares and 53 ties are 1.1% of the placed cells and 0.41% of the core's area.
 
 The gates and ties are ``dont_touch``, so no repair takes them. ``global_connect`` skips ``dont_touch`` cells, so their supply pins stay off VDD and VSS, under the rails, until the finishing stage frees them for its ``global_connect`` and sets them ``dont_touch`` again; on the first layout of release 1.1, built before that step, sign-off's ``grid`` check found those 1,378 pins on no supply net. The flip-flops are left free, since the tree builder stops on a ``dont_touch`` flip-flop: each hangs on the free clock like any register, so a fix that needs a state bit finds it clocked. They are created after the scan chains are stitched and stay out of them, their scan enable tied low. Every name starts with ``spare_``, followed by the unit, the group and the kind (``spare_tc2_7_nand2``), so a script finds them. The cell census, the Vt mix and the floorplan and scan checks count them apart, the unit picture draws each group as a ring, and ``scripts/spare_cells.tcl`` (``make spare-cells``, one of the own checks) lists the groups and their places, measures each register's distance to the nearest group of its unit, and fails where a group lacks a kind, an input is not tied by its group's tie, an output drives a net, a gate or tie is not ``dont_touch`` or a spare flip-flop takes the scan enable. The integration notes list the kinds, counts and places of the released layout.
 
