@@ -34,10 +34,16 @@ $(FLOW_DIR)/route.odb: $(call src,flow/route.tcl flow/clock_slew.tcl) $(BACKEND_
 	$(call stage,route,$(OPENROAD) -no_init -exit flow/route.tcl,$(BACKEND_ENV))
 	$(call clock_slew,route,$(FLOW_DIR)/route.odb,extract,$(LEAF_SLEW_TARGET),$(FLOW_DIR)/route.odb)
 
+# The SPEF writer puts the time of writing into the header. The route stage's parasitics get a fixed
+# date line in a step of their own, so that two builds give equal files (the later stages pin theirs
+# as they write them).
+$(FLOW_DIR)/reports/route_spef_date.txt: $(call src,flow/spef_date.sh) $(FLOW_DIR)/route.odb
+	sh flow/spef_date.sh $(FLOW_DIR)/route.spef >$@
+
 # the finishing stage writes final.odb, final.def, final.v, final.gds and the picture
 finish: $(FLOW_DIR)/final.gds
 
-$(FLOW_DIR)/final.gds: $(call src,flow/clock_slew.tcl flow/finish.tcl flow/hold_vt.tcl flow/setup_vt.tcl flow/slew_vt.tcl flow/eco_vt.tcl flow/stream.py scripts/layout_image.py) $(BACKEND_COMMON) $(FLOW_DIR)/route.odb
+$(FLOW_DIR)/final.gds: $(call src,flow/clock_slew.tcl flow/finish.tcl flow/hold_vt.tcl flow/setup_vt.tcl flow/slew_vt.tcl flow/eco_vt.tcl flow/stream.py flow/spef_date.sh scripts/layout_image.py) $(BACKEND_COMMON) $(FLOW_DIR)/route.odb $(FLOW_DIR)/reports/route_spef_date.txt
 	$(call stage,finish,$(OPENROAD) -no_init -exit flow/finish.tcl,$(BACKEND_ENV))
 	$(call stage,finish_swaps,$(OPENROAD) -no_init -exit flow/eco_vt.tcl,$(BACKEND_ENV) LAYOUT_DIR=$(FLOW_DIR) VT_LIST="$(FLOW_DIR)/reports/final_hold_vt.txt $(FLOW_DIR)/reports/final_setup_vt.txt $(FLOW_DIR)/reports/final_slew_vt.txt")
 	$(call clock_slew,final,$(FLOW_DIR)/final.odb,extract,$(LEAF_SLEW_TARGET),$(FLOW_DIR)/final.gds)
@@ -70,7 +76,7 @@ views: $(VIEWS_DIR)/murex_dma.lef $(VIEW_MODELS)
 
 $(VIEWS_DIR)/murex_dma.lef $(VIEW_MODELS): private FLOW_DIR := $(LAYOUT_DIR)
 
-$(VIEWS_DIR)/murex_dma.lef: $(call src,flow/views.tcl pins/murex_dma.pins) $(CONSTRAINTS) $(KIT_DIR)/macros.txt $(LAYOUT_DIR)/final.gds
+$(VIEWS_DIR)/murex_dma.lef: $(call src,flow/views.tcl flow/spef_date.sh pins/murex_dma.pins) $(CONSTRAINTS) $(KIT_DIR)/macros.txt $(LAYOUT_DIR)/final.gds
 	$(call stage,views,$(OPENROAD) -no_init -exit flow/views.tcl,$(VIEW_ENV) VIEW_CORNER=)
 	cp $(LAYOUT_DIR)/final.gds $(VIEWS_DIR)/murex_dma.gds
 	cp pins/murex_dma.pins $(VIEWS_DIR)/

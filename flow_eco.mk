@@ -16,7 +16,7 @@ endef
 
 eco: $(ECO_DIR)/final.gds
 
-$(ECO_DIR)/final.gds: $(call src,flow/eco.tcl flow/stream.py scripts/layout_image.py) $(BACKEND_COMMON) $(LAYOUT_DIR)/final.odb
+$(ECO_DIR)/final.gds: $(call src,flow/eco.tcl flow/stream.py flow/spef_date.sh scripts/layout_image.py) $(BACKEND_COMMON) $(LAYOUT_DIR)/final.odb
 	$(call eco_session,repair)
 	$(foreach strip,$(shell seq $(ECO_STRIPS)),$(call eco_session,route,$(strip))$(call eco_session,reroute,$(strip)))
 	$(call eco_session,finish)

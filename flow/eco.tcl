@@ -400,6 +400,8 @@ if {$step eq "repair"} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $out/final.spef
+    # a fixed date line in place of the time of writing, for a repeatable build
+    exec sh flow/spef_date.sh $out/final.spef >@ stdout
     foreach scene {ss ff} {
         read_spef -corner $scene $out/final.spef
     }
@@ -423,6 +425,6 @@ if {$step eq "repair"} {
     }
     exec $::env(PYTHON_EXE) flow/stream.py $stream_kit $platform $out/final.def $out/final.gds >@ stdout 2>@ stderr
     exec -ignorestderr $::env(PYTHON_EXE) scripts/layout_image.py $kit $out/final.def $reports/final_full.png
-    exec convert $reports/final_full.png -resize 800x600 PNG8:$reports/final.png
+    exec convert $reports/final_full.png -resize 800x600 -define png:exclude-chunks=date,time PNG8:$reports/final.png
     file delete $reports/final_full.png
 }

@@ -42,6 +42,8 @@ set ::clock_tree_built 1
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/final.spef
+# a fixed date line in place of the time of writing, for a repeatable build
+exec sh flow/spef_date.sh $out/final.spef >@ stdout
 foreach scene {ss ff} {
     read_spef -corner $scene $out/final.spef
 }
@@ -103,5 +105,5 @@ clock_report $reports/final_clocks.rpt
 # picture
 # flow/eco_vt.tcl makes the swaps on final.odb and streams the layout.
 exec -ignorestderr $::env(PYTHON_EXE) scripts/layout_image.py $kit $out/final.def $reports/final_full.png
-exec convert $reports/final_full.png -resize 800x600 PNG8:$reports/final.png
+exec convert $reports/final_full.png -resize 800x600 -define png:exclude-chunks=date,time PNG8:$reports/final.png
 file delete $reports/final_full.png

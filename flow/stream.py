@@ -48,6 +48,10 @@ for cell in final.each_cell():
         print(f"stream: ERROR orphan cell {cell.name}")
         errors += 1
 
-final.write(gds_file)
+# The GDS library and structure records carry dates of writing, which would make two builds of one
+# layout differ: they are written as zero.
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+final.write(gds_file, save_options)
 print(f"stream: {gds_file}, {final.cells()} cells, dbu {final.dbu} um, {errors} errors")
 sys.exit(1 if errors else 0)

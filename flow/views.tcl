@@ -87,6 +87,8 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $views/murex_dma_$corner.spef
+# a fixed date line in place of the time of writing, for a repeatable build
+exec sh flow/spef_date.sh $views/murex_dma_$corner.spef >@ stdout
 read_spef $views/murex_dma_$corner.spef
 
 # Liberty

@@ -185,7 +185,7 @@ def write_image(pixels, commands, image):
         file.write(f"P6 {WIDTH} {HEIGHT} 255\n".encode())
         file.write(pixels.astype(np.uint8).tobytes())
     drawing = [argument for command in commands for argument in ("-draw", command)]
-    subprocess.run(["convert", raw, "-font", FONT] + drawing + ["+dither", f"PNG8:{image}"], check=True)
+    subprocess.run(["convert", raw, "-font", FONT] + drawing + ["+dither", "-define", "png:exclude-chunks=date,time", f"PNG8:{image}"], check=True)
     os.remove(raw)
 
 
