@@ -170,8 +170,8 @@ The plan was reviewed against the requirements by working concrete cases through
    * - L8
      - A clean build of release 1.0 on another machine of the same kind did not repeat it: its tree-stage database differed from the release builds', its detailed route took 8 iterations against 7, and sign-off's ``rebuilt`` check failed on all three models. ``optimize_mirroring``, in the placement and tree stages, orders its work by the nets' addresses in memory; two tree-stage runs on one placement database gave equal databases after every step up to it and different ones after it.
      - serious
-     - Both calls are replaced by the flow's own mirroring in the order of the cells' names (``flow/mirror.tcl``), which also runs after the route stage's legalisation, since that resets every orientation. The tree stage sizes drivers in the order of their names. Each stage was run twice on one input database at its pinned thread count, and the two builds of release 1.1 compare every stage's output (the plan, section Repeatable build).
-     - the release 1.1 record (``runs/release_1_1.rst``): the placement and tree stages twice on one input each, equal byte for byte, and the stage-by-stage comparison of the two builds of the release commit
+     - Both calls are replaced by the flow's own mirroring in the order of the cells' names (``flow/mirror.tcl``), which also runs after the route stage's legalisation, since that resets every orientation. The tree stage sizes drivers in the order of their names. The GDS is written without record dates, the SPEF files with a fixed date line and the pictures without time chunks (commit c7b07dc). Each stage was run twice on one input database at its pinned thread count, and the two builds of the release commit compare every stage's output (the plan, section Repeatable build). Open: the route stage's databases still differ between runs in the order of their pin-access records, with the layout equal.
+     - the release 1.1 record (``runs/release_1_1.rst``): the placement and tree stages twice on one input each, equal byte for byte; builds A and C of commit c7b07dc, equal at every stage but ``grt.odb``, ``route.odb`` and ``final.odb``; the route stage's first steps run twice more on one input, which differed in the same records
    * - L9
      - The clock-pin slew had no margin: 59.7 ps at TT in release 1.0's sign-off runs and 62.29 ps in the clean build above, against 60 ps, on the registers of one ``BUFx6f`` leaf of 23 loads. The leaves were sized by load alone, a group of fewer than eight sinks was kept whole however spread, and the flow judged the slew only at SS on the tree stage's estimate, which routing exceeded by 11 to 14 ps.
      - serious

@@ -3,7 +3,7 @@ Murex-DMA integration
 
 Murex-DMA is delivered as one hard block, ``murex_dma``, with ``NUM_TC`` = 4. The SoC places it twice, one instance beside each DSP cluster. Both instances are the same layout and the same views. Each has its own clocks, resets, event and interrupt lines, four AXI4 master ports to its cluster's fabric, and one position on the SoC's register ring. Ports and behaviour are specified in the Murex-DMA interface specification, and the structure in the Murex-DMA plan.
 
-Figures below name the run that gave them. The released layout is that of release 1.1: the routed layout of build A, from which the views were released, and of build B, the clean ``make signoff`` of the release commit bab0103, which built every stage's output again byte for byte (``runs/release_1_1.rst``). Sign-off run 17 is the whole ``signoff run`` with ``--record`` that build B's ``make signoff`` ran on it, and run 18 its release run. The view comparison is ``scripts/compare_views.tcl`` on the views that ``make views`` built from that layout, the scan chain lengths are from the scan shift flush of the own checks on its final database, and the spare cells from ``make spare-cells`` on it. The pin and supply figures are read from that layout's LEF.
+Figures below name the run that gave them. The released layout is that of release 1.1: the routed layout of build A, from which the views were released, and of build C, the clean ``make signoff`` of the release commit c7b07dc, which built the same layout, GDS, SPEF, netlists and views again byte for byte (``runs/release_1_1.rst``). Sign-off run 19 is the whole ``signoff run`` with ``--record`` that build C's ``make signoff`` ran on it, and run 20 its release run; sign-off runs 17 and 18 of build B, the clean build of commit bab0103 with the same layout, gave the same figures. The view comparison is ``scripts/compare_views.tcl`` on the views that ``make views`` built from that layout, the scan chain lengths are from the scan shift flush of the own checks on its final database, and the spare cells from ``make spare-cells`` on it. The pin and supply figures are read from that layout's LEF.
 
 Instances
 ---------
@@ -206,7 +206,7 @@ The block uses M1 to M7 for signals and M8 and M9 for power. The SoC routes no s
 
 The SoC grid must meet the block on these 16 M9 straps, either by M9 straps of its own at the same x positions and widths, which continue the block's mesh, or from the pad layer above. The LEF obstructs M8 and M9 over the whole die apart from the pin shapes, so no other M8 or M9 of the SoC may cross the block. The block's M8 straps are internal and not pins.
 
-Each rail may drop 3% of the supply from the SoC's source to the worst cell, and the levels share it. In sign-off run 17 the block's own static drop, fed ideally at its M9 pins at the typical corner's 0.7 V, was 1.66% (11.6 mV) on ``VSS`` and 1.53% (10.7 mV) on ``VDD``, both at a FIFO macro of controller 1. That leaves 1.34% on ``VSS`` and 1.47% on ``VDD`` (9.4 mV and 10.3 mV at 0.7 V) for the SoC grid up to the block's pins. The block's drop assumes 2 mW in each of its 12 SRAM macros, so it is an estimate.
+Each rail may drop 3% of the supply from the SoC's source to the worst cell, and the levels share it. In sign-off runs 17 and 19 the block's own static drop, fed ideally at its M9 pins at the typical corner's 0.7 V, was 1.66% (11.6 mV) on ``VSS`` and 1.53% (10.7 mV) on ``VDD``, both at a FIFO macro of controller 1. That leaves 1.34% on ``VSS`` and 1.47% on ``VDD`` (9.4 mV and 10.3 mV at 0.7 V) for the SoC grid up to the block's pins. The block's drop assumes 2 mW in each of its 12 SRAM macros, so it is an estimate.
 
 Register ring
 -------------
@@ -328,7 +328,7 @@ Hand-off views
      - timing models of the ports (below)
    * - SPEF
      - ``murex_dma_ss.spef``, ``murex_dma_tt.spef``, ``murex_dma_ff.spef``
-     - parasitics extracted with the kit's rules; the kit has one set of rules, so the three files are equal
+     - parasitics extracted with the kit's rules; the kit has one set of rules, so the three files are equal; the header's date line reads ``*DATE "not recorded"``, so that two builds give equal files
    * - SDC
      - ``murex_dma.func.sdc``, ``murex_dma.shift.sdc`` and the environment and exception files that they source from their own folder
      - the block's constraints; they also source the sign-off tool's ``sdc.tcl`` for the mean clock arrival, which is not copied

@@ -509,8 +509,9 @@ Any clean build of a release commit must give the released layout and views byte
 - ``optimize_mirroring``, in the placement and tree stages, orders its work by the nets' addresses: three runs on one database mirrored 19,253 to 19,255 cells, and two runs of the tree stage on one placement database gave the same database after every step up to it and different ones after it. ``flow/mirror.tcl`` stands in for it: in the order of the cells' names, it flips a cell about its vertical axis, on the same sites, where that shortens the half-perimeter of its nets of up to 40 pins, in two passes. It runs last in the placement and tree stages, and in the route stage after the legalisation of the repaired cells, since ``detailed_placement`` resets every cell's orientation to its row's; on the 1.0 layout that had undone the tree stage's mirroring (HPWL 368,116 to 375,656 um in the route stage's legalisation).
 - The tree stage takes the macros in the order of their names, and the drivers that it sizes up for the slew in the order of theirs.
 - Detailed routing repeats only at a fixed thread count, so the back end pins its own (``BACKEND_THREADS``).
+- The writers stamp the time of writing into three kinds of file: the dates of the GDS's library and structure records, the ``*DATE`` line of each SPEF, and the ``tIME`` chunk and date texts of a picture drawn by ImageMagick. ``flow/stream.py`` writes the GDS with those dates zero, ``flow/spef_date.sh`` replaces each SPEF's date line by ``*DATE "not recorded"`` as the route stage (in a make step of its own), the finishing stage and the views write them, and the pictures are written without the time chunks.
 
-The placement and tree stages were each run a second time on the same input database at their pinned thread counts, and gave the same output byte for byte; the two builds of release 1.1 then ran every stage on equal inputs and gave equal outputs at every stage (``runs/release_1_1.rst``). What is left is the time of writing: ``flow/stream.py`` stamps the dates of the GDS's library and structure records and ``write_spef`` the ``*DATE`` line of each SPEF, so those files differ between builds in those fields alone. Pinning them changes the release's GDS and SPEF files and waits for the next release.
+The placement and tree stages were each run a second time on the same input database at their pinned thread counts, and gave the same output byte for byte. Two builds of the release commit gave equal outputs at every stage, the GDS and SPEF files included, but the route and finishing stages' databases (``grt.odb``, ``route.odb``, ``final.odb``): these hold the same layout (their DEF, guides, parasitics and netlists are equal) and differ in the order of their pin-access records, which the route stage's setup repair adds for the cells it takes to SLVT. Two runs of the route stage's first steps on one tree-stage database also differed there, so that order follows the run and not the scripts; it is not yet pinned (``runs/release_1_1.rst``, section Pin-access records).
 
 Budgets
 -------

@@ -6,7 +6,7 @@ Each release hands ``murex_dma``, the event-triggered parameter-set DMA controll
 Release 1.1
 -----------
 
-Release 1.1 is commit bab0103: the frozen RTL in the frozen outline, against the same locked limits, with a build that repeats exactly, a clock leaf slew target of 54 ps at TT, and spare cells for metal-only fixes. Its views (``views/``) were released from the layout of build A, the first build of its scripts, and ``make signoff`` of the release commit in a clean clone with an empty build folder (build B) built the same layout again, stage by stage byte for byte. Its figures are those of build B's recorded sign-off run (sign-off run 17, ``runs/signoff.csv``), of its release run (sign-off run 18) and of the own checks on its layout, recorded in ``runs/release_1_1.rst``. Both runs gave SIGNOFF PASS, ``rebuilt`` found the released views equal to build B's, and every own check passed, so release 1.1 is signed off. It replaces release 1.0, whose clean rebuild failed (below).
+Release 1.1 is commit c7b07dc: the frozen RTL in the frozen outline, against the same locked limits, with a build that repeats, a clock leaf slew target of 54 ps at TT, and spare cells for metal-only fixes. Its views (``views/``) were released with commit bab0103 from the layout of build A, the first build of its scripts; commit c7b07dc then took the dates of writing out of the GDS and SPEF files, which left the layout, the LEF and the Liberty models unchanged. ``make signoff`` of c7b07dc in a clean clone with an empty build folder (build C) built the same layout again: every stage's output equals build A's byte for byte, the GDS, SPEF, DEF, netlists and views included, but the route and finishing stages' databases, which hold the same layout and differ in the order of their pin-access records. Its figures are those of build C's recorded sign-off run (sign-off run 19, ``runs/signoff.csv``), of its release run (sign-off run 20) and of the own checks on its layout, recorded in ``runs/release_1_1.rst``; they equal those of build B (runs 17 and 18), the clean build of bab0103. Both runs gave SIGNOFF PASS, ``rebuilt`` found the released views equal to build C's, and every own check passed, so release 1.1 is signed off. It replaces release 1.0, whose clean rebuild failed (below).
 
 What changed since 1.0, and why
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -32,6 +32,9 @@ What changed since 1.0, and why
    * - ``make signoff`` writes the processor, cores and thread counts of the build (``build/signoff/machine.txt``); the own checks gain ``make spare-cells``
      - a build record must name its machine
      - 
+   * - the GDS is written with zero record dates, each SPEF with the date line ``*DATE "not recorded"`` (``flow/spef_date.sh``), and the finishing stage's picture without time chunks (commit c7b07dc)
+     - the writers stamped the time of writing, so the two builds of bab0103 differed in those files
+     - the GDS and SPEF files of builds A and C equal byte for byte; the layout and views unchanged
 
 Sign-off of 1.1
 ~~~~~~~~~~~~~~~
@@ -44,25 +47,25 @@ Sign-off of 1.1
      - Run
    * - Verdict, recorded run on the flow's layout
      - SIGNOFF PASS, 29 checks passed, figures written to ``runs/signoff.csv``
-     - sign-off run 17
+     - sign-off run 19
    * - Verdict with the release bars, same layout
      - SIGNOFF PASS, 30 checks passed, record 19 of 19 equal
-     - sign-off run 18
+     - sign-off run 20
    * - Released views against the clean build
      - ``rebuilt`` 4 of 4: the LEF and the SS, TT and FF models equal
-     - sign-off runs 17 and 18
+     - sign-off runs 19 and 20
    * - Stage outputs of the two builds
-     - equal byte for byte at every stage; the GDS and SPEF files equal but for their dates of writing
-     - builds A and B (``runs/release_1_1.rst``)
+     - equal byte for byte at every stage, the GDS, SPEF, DEF, netlists and views included, but ``grt.odb``, ``route.odb`` and ``final.odb``, which hold the same layout with their pin-access records in another order
+     - builds A and C (``runs/release_1_1.rst``)
    * - Hold ECO
-     - not run: run 17 met hold at every corner
-     - ``make signoff`` of build B
+     - not run: run 19 met hold at every corner
+     - ``make signoff`` of build C
    * - Own checks
      - all pass: scan flush, four-state reset, Vt mix, withdrawn shapes, floorplan and scan targets, spare cells
-     - ``make own-checks`` in build B
+     - ``make own-checks`` in build C
    * - Checks not applicable
      - frozen, antenna, levels, faults
-     - sign-off runs 17 and 18
+     - sign-off runs 19 and 20
 
 Figures of 1.1
 ~~~~~~~~~~~~~~
@@ -71,7 +74,7 @@ Figures of 1.1
    :header-rows: 1
 
    * - Figure
-     - Release 1.1 (run 17)
+     - Release 1.1 (run 19)
      - Release 1.0 (run 13)
    * - setup, functional at SS; shift at SS
      - +42.3 ps; +1,090.4 ps
@@ -110,22 +113,21 @@ Figures of 1.1
      - 171 (0.25%) and 110
      - 82 (0.12%) and 113
 
-The worst paths of run 17, each at its corner: setup at SS +42.3 ps, from ``g_tc[3].controller.reader.response_id[0]_reg`` to the clock gating check of the gate copy ``_96581__region2``; setup at FF +273.0 ps, from ``evt[59]`` to ``events.missed_any_reg``; hold at SS +15.6 ps, from ``g_tc[1].controller.request[136]_reg`` to ``g_tc[1].controller.reader.generator.array_addr[16]_reg``; hold at FF +3.9 ps, from ``m3_axi_rdata[99]`` to ``g_tc[3].controller.reader.response_data[99]_reg``.
+The worst paths of run 19, each at its corner (those of run 17): setup at SS +42.3 ps, from ``g_tc[3].controller.reader.response_id[0]_reg`` to the clock gating check of the gate copy ``_96581__region2``; setup at FF +273.0 ps, from ``evt[59]`` to ``events.missed_any_reg``; hold at SS +15.6 ps, from ``g_tc[1].controller.request[136]_reg`` to ``g_tc[1].controller.reader.generator.array_addr[16]_reg``; hold at FF +3.9 ps, from ``m3_axi_rdata[99]`` to ``g_tc[3].controller.reader.response_data[99]_reg``.
 
 DRC windows
 ~~~~~~~~~~~
 
-Each sign-off run checks 51 of the die's 252 windows. Drc runs with further seeds on the release layout, each with an output folder of its own, covered 230 of the 252 windows with the draw of sign-off run 17, 91.3% of the die, all clean: seeds 1 to 6, 10, 13, 15, 16, 20 and 21 (``runs/release_1_1.rst``, section DRC windows). Seeds 7, 8, 9, 11, 12, 14, 17, 18 and 19 were stopped before their deck ran, since their draws added few windows, and are not counted. The 22 windows that no run drew lie over the SRAM macros, but three.
+Each sign-off run checks 51 of the die's 252 windows. Drc runs with further seeds on the release layout, each with an output folder of its own, covered 230 of the 252 windows with the draw of sign-off run 17 (which runs 18 to 20 drew again), 91.3% of the die, all clean: seeds 1 to 6, 10, 13, 15, 16, 20 and 21 (``runs/release_1_1.rst``, section DRC windows). Seeds 7, 8, 9, 11, 12, 14, 17, 18 and 19 were stopped before their deck ran, since their draws added few windows, and are not counted. The 22 windows that no run drew lie over the SRAM macros, but three.
 
 Open items of 1.1
 ~~~~~~~~~~~~~~~~~
 
 - Hold cells number 3,812, above the plan's 3,500. 2,125 stand on scan steps, 594 of them added at the global route stage; the chains are walked in tree order on the tree stage's estimate, not on the routed arrivals (the plan, section Clock structure).
 - 22 of the 252 windows, over the macros but three, have not been checked by sign-off's DRC deck.
-- The GDS and SPEF files carry their dates of writing, so they differ between builds in those fields alone.
+- The route stage's databases, and the finishing stage's after them, differ between builds in the order of the pin-access records that the setup repair adds for the cells it takes to SLVT; the layout they hold, the DEF, GDS, SPEF, netlists and views are equal. That order follows the run, and is not pinned.
 - Hold at FF is +3.9 ps, closed in the finishing stage by Vt twins.
 - No metal-only fix has yet been made with the spare cells; the routing ECO was not run on the 1.1 layout, and no ECO layout has been signed off. The spare gates and ties have their supply pins tied only from the finishing stage on.
-- The route stage's repeatability rests on the two builds alone, not on a third run on one input.
 - A development run on a layout of release 1.0's development (commit d03527b) failed ``rtl`` with 362 RTL registers without a partner; it has not been seen since, and its cause is not found.
 - Mutants 12 and 94 survive, as in release 1.0.
 - The SRAM macros have typical-only timing views with a 10% derate, so power, IR drop and every timing figure of a macro path are estimates.

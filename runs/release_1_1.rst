@@ -1,7 +1,7 @@
 Release 1.1: repeatable build, clock leaf target and spare cells
 ================================================================
 
-Release 1.1 is built from the frozen RTL in the frozen outline with the flow of commit 8bf2977 and the records after it. Every run here was on this machine: an AMD EPYC processor (family 23, model 1, stepping 2, under KVM), 15 cores and 47.2 GiB, with the pinned thread counts of the flow: 8 threads from synthesis to placement, 14 for the tree, routing and finishing stages, 4 for the views and for the flow's clock slew checks, and 12 cores for the sign-off runs of ``make signoff``. ``make signoff`` writes these lines into ``build/signoff/machine.txt`` (``scripts/machine.sh``).
+Release 1.1 is built from the frozen RTL in the frozen outline with the flow of commit 8bf2977, the finishing stage's supply ties of commit bab0103 and the pinned dates of writing of commit c7b07dc, its release commit. Every run here was on this machine: an AMD EPYC processor (family 23, model 1, stepping 2, under KVM), 15 cores and 47.2 GiB, with the pinned thread counts of the flow: 8 threads from synthesis to placement, 14 for the tree, routing and finishing stages, 4 for the views and for the flow's clock slew checks, and 12 cores for the sign-off runs of ``make signoff``. ``make signoff`` writes these lines into ``build/signoff/machine.txt`` (``scripts/machine.sh``).
 
 What changed since release 1.0
 ------------------------------
@@ -9,6 +9,7 @@ What changed since release 1.0
 - The placement and tree stages no longer call ``optimize_mirroring``. The flow's own mirroring (``flow/mirror.tcl``) takes the cells in the order of their names and runs last in the placement and tree stages, and again in the route stage after the legalisation of the repaired cells, which resets every orientation (the plan, section Repeatable build).
 - Spare cells: 53 groups of 13 kinds with a tie each, placed per unit after global placement (the plan, section Spare cells).
 - A clock leaf target of 54 ps at TT: smaller and stronger leaves, and a flow stop after the tree, after routing and after finishing where a clock pin reads over it (the plan, section Clock structure).
+- The GDS, SPEF and picture writers no longer stamp the time of writing (commit c7b07dc, section Build C below).
 
 Finding the step that did not repeat
 ------------------------------------
@@ -486,6 +487,229 @@ MD5 of each stage's output, first 12 digits. Build A's outputs up to stitching a
 
 Every output is equal byte for byte but the GDS and SPEF files, and those are equal but for the time of writing. The layout pictures that the placement and finishing stages draw (``place.png``, ``final.png``) carry their time of writing too (the PNG ``tIME`` chunk) and are equal pixel for pixel (ImageMagick ``compare -metric AE``: 0 differing pixels in both). The placement stage was also run a second time on build A's stitched database, and the tree stage a second time on build A's placement database (under ``nice``, beside build A's routing, so at 14 threads on a loaded machine): both gave build A's output byte for byte. The date fields are what is left of the build's dependence on time; ``flow/stream.py`` and ``write_spef`` stamp them, and pinning them waits for a release of its own, since it changes the release's GDS and SPEF files.
 
+Build C, the clean build of the release commit with pinned dates
+----------------------------------------------------------------
+
+Builds A and B of commit bab0103 left their GDS and SPEF files apart in the dates of writing alone. Commit c7b07dc pins them, and is the release commit of 1.1: ``flow/stream.py`` writes the GDS with zero dates in its library and structure records (KLayout's ``gds2_write_timestamps`` off), ``flow/spef_date.sh`` replaces the ``*DATE`` line of each SPEF by ``*DATE "not recorded"`` (the route stage's in a make step of its own, ``reports/route_spef_date.txt``, the finishing stage's and the views' as they write them), and the finishing stage's picture is written without ImageMagick's time chunks. The script fails on a file without exactly one date line in its header (``spef_date: ERROR /tmp/bad.spef has 0 date lines in its header``, status 1). Nothing else changed, so the layout, the LEF and the three Liberty models stay those released with bab0103.
+
+Build A took the new scripts by ``make views`` in its own folder: make ran the new date step on the route stage's SPEF (the routed database left as it was, the SPEF changed in its date line alone), found the finishing and views stages' sources changed by content, and redid the finishing stage (496 s, 3.2 GB), its Vt swaps (29 s), its TT slew check (144 s, 35.6 ps) and the four views sessions (625 s); every earlier stage was left as it stood, its scripts being unchanged. Its outputs then equalled build A's before byte for byte but for the three files with dates, and its LEF and Liberty models equal the released ones in ``views/``.
+
+``make signoff CI_CORES=12`` of commit c7b07dc in a fresh clone (``/work/clean9``) with an empty build folder, started at 23:57. Its ``build/signoff/machine.txt`` is that of build B (AMD EPYC, family 23, model 1, stepping 2, under KVM; 15 cores and 47.2 GiB; threads 8, 14, 4 and 12 sign-off cores; OpenROAD 26Q2, Yosys 0.69+post, signoff 1.6d). For its first 25 minutes build A's redone stages ran beside it, and from the route stage's end on, runs of the route stage's first steps on one tree-stage database (section Pin-access patterns below), so its times are longer than build B's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of build C
+     - Time
+     - Peak memory
+   * - synthesis
+     - 170 s
+     - 0.40 GB
+   * - floorplan, scan swap, power grid
+     - 21, 16 and 88 s
+     - 1.2 GB
+   * - global placement
+     - 472 s
+     - 1.5 GB
+   * - stitching and placement
+     - 41 and 221 s
+     - 1.4 GB
+   * - tree stage, then its TT slew check
+     - 567 and 54 s
+     - 2.1 GB
+   * - routing, then its TT slew check
+     - 5,303 and 150 s
+     - 28.5 GB
+   * - finishing, Vt swaps, then the TT slew check
+     - 739, 28 and 150 s
+     - 3.2 GB
+   * - views, four sessions
+     - 848 s
+     - 1.7 GB
+   * - sign-off run 19 (recorded)
+     - 67.6 min
+     - 24.3 GB in all its processes, 8.2 GB the largest
+   * - sign-off run 20 (release bars)
+     - 45.5 min
+     - 24.5 GB in all its processes, 8.3 GB the largest
+   * - own checks
+     - 8.7 min
+     - 
+
+Sign-off run 19 on build C's layout passed the same 29 checks as run 17, and wrote a record equal to run 17's (``runs/signoff.csv`` unchanged); its timing reports of the worst setup and hold paths at SS and FF equal run 17's byte for byte, and its deck drew the same 51 windows (their clip files equal but for the GDS dates)::
+
+    PASS  rebuilt      4 of 4 items passed, 4 s
+    PASS  slack        36 of 36 items passed, 430 s
+    PASS  clocks       16 of 16 items passed, 2678 s
+    PASS  drc          3 of 3 items passed, 3686 s
+    PASS  rtl          6 of 6 items passed, 3771 s
+    PASS  gatesim      24 of 24 items passed, 4058 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS murex_dma: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Sign-off run 20, the release run on the same layout::
+
+    PASS  rebuilt      4 of 4 items passed, 4 s
+    PASS  drc          3 of 3 items passed, 2656 s
+    PASS  rtl          6 of 6 items passed, 2642 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS murex_dma: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Hold was met at every corner in run 19, so no hold ECO ran. The own checks then passed on build C's final database, with the figures of build B's: scan flush 16 chains and 14,537 flip-flops, four-state reset on the synthesized and the final netlist, SLVT 0.25%, no withdrawn shape, floorplan and scan targets (54.9% at synthesis, 67.0% placed, 0.41% spare cells, 53 spare flip-flops outside the chains), and 53 spare groups of 742 cells with their ties. ``make signoff`` took 4 h 30 min in all (23:57 to 04:28), with 28.5 GB at its peak (routing), and ended with status 0.
+
+Stage outputs of builds A and C
+-------------------------------
+
+MD5 of each stage's output, first 12 digits, with the scripts of commit c7b07dc. Build A's outputs up to the tree stage and its routed database are those made for bab0103 (their scripts unchanged), and build C made its own from an empty folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Build A
+     - Build C
+     - 
+   * - ``synth.v``
+     - 95e99b5ea623
+     - 95e99b5ea623
+     - equal
+   * - ``floorplan.odb``
+     - 951a699e861e
+     - 951a699e861e
+     - equal
+   * - ``scan.odb``
+     - 161688d17bcb
+     - 161688d17bcb
+     - equal
+   * - ``pdn.odb``
+     - 6cd44772a6c1
+     - 6cd44772a6c1
+     - equal
+   * - ``global_place.odb``
+     - 639d47616a2a
+     - 639d47616a2a
+     - equal
+   * - ``stitch.odb``
+     - f39586e0d18d
+     - f39586e0d18d
+     - equal
+   * - ``scan_chains.txt``
+     - 91d5e2aa15c3
+     - 91d5e2aa15c3
+     - equal
+   * - ``place.odb``
+     - 21525b4c11b0
+     - 21525b4c11b0
+     - equal
+   * - ``place.def``
+     - 6678de800c5c
+     - 6678de800c5c
+     - equal
+   * - ``cts.odb``
+     - fac9bc901fb9
+     - fac9bc901fb9
+     - equal
+   * - ``scan_chains_cts.txt``
+     - 25993f32e905
+     - 25993f32e905
+     - equal
+   * - ``grt.odb``
+     - 17322b478de4
+     - 0f4a6b13d1d5
+     - differs: pin-access records (below)
+   * - ``route.guide``
+     - d44365102e18
+     - d44365102e18
+     - equal
+   * - ``route.odb``
+     - 8f55cb15acd5
+     - ea42972c46f7
+     - differs: pin-access records (below)
+   * - ``route.def``
+     - 69adba25efcf
+     - 69adba25efcf
+     - equal
+   * - ``route.spef``
+     - 8992438213b6
+     - 8992438213b6
+     - equal
+   * - ``final.odb``
+     - cd3a8fcb6936
+     - fd3010cdea75
+     - differs: pin-access records (below)
+   * - ``final.def``
+     - 0ded7752217b
+     - 0ded7752217b
+     - equal
+   * - ``final.v``
+     - c30b18323b22
+     - c30b18323b22
+     - equal
+   * - ``final.gds``
+     - 6cc30b0fd504
+     - 6cc30b0fd504
+     - equal
+   * - ``final.spef``
+     - 0b3c49c5b0b4
+     - 0b3c49c5b0b4
+     - equal
+   * - ``views/murex_dma.lef``
+     - 337809627c71
+     - 337809627c71
+     - equal
+   * - ``views/murex_dma_ss.lib``
+     - 0f74ac5e42b5
+     - 0f74ac5e42b5
+     - equal
+   * - ``views/murex_dma_tt.lib``
+     - 0a879c7969da
+     - 0a879c7969da
+     - equal
+   * - ``views/murex_dma_ff.lib``
+     - c21fe59a048f
+     - c21fe59a048f
+     - equal
+   * - ``views/murex_dma.v``
+     - b91e725c060e
+     - b91e725c060e
+     - equal
+   * - ``views/murex_dma_ss.spef``, ``_tt``, ``_ff``
+     - dd5373bf73fb (all three)
+     - dd5373bf73fb (all three)
+     - equal
+   * - ``views/murex_dma.gds``
+     - 6cc30b0fd504
+     - 6cc30b0fd504
+     - equal
+   * - ``reports/route_spef_date.txt``
+     - 4bc0d2c7ea1d
+     - 4bc0d2c7ea1d
+     - equal
+   * - ``reports/place.png``, ``reports/final.png``
+     - 5d527970f814, a1dabd8a734d
+     - 5d527970f814, a1dabd8a734d
+     - equal
+   * - ``views/`` constraints and pin order
+     - 
+     - 
+     - equal
+
+Pin-access records
+------------------
+
+The three databases that differ hold one layout: ``route.def``, ``final.def``, ``route.guide``, both SPEF files, ``final.v``, the GDS and the views are equal. Read back through OpenROAD's Python interface, every instance of build A's and build C's ``grt.odb`` has the same master, the same place and the same preferred access points, and 8 instances carry other pin-access pattern numbers: ``_56128_``, ``_58086_``, ``_58154_``, ``_59811_``, ``_61836_``, ``_61901_``, ``_77949_`` and ``_79500_``, each an SLVT cell that the route stage's setup repair took from its LVT twin (145 SLVT cells in the tree-stage database, 171 after the route stage). In ``route.odb`` and ``final.odb`` every instance's pattern number is equal and 206 bytes differ, each a permutation of record numbers in lists of access points, from byte 541,244 (the libraries' part of the file) to byte 83.3 million.
+
+To find where the order comes from, parts of the route stage were run again on build A's tree-stage database at 14 threads, beside sign-off runs 19 and 20:
+
+- ``pin_access`` alone, twice: the two databases equal byte for byte.
+- the route stage's first 54 lines (pin access, global route, repair, incremental global route, guides and ``grt.odb``), twice: two ``grt.odb`` unlike each other and unlike builds A's and C's, their guides equal to the builds'. Against build A's, the first run's pattern numbers differ on 10 SLVT instances (the 8 above, ``_58113_`` and ``_58156_``) and the second's on 8 of those 10.
+- the same with the database written after the repair, before the incremental global route, twice: those databases already differed (``_58113_`` and ``_58156_``).
+- the same, stopped after the repair, under ``setarch -R`` (no address randomization), twice: the two databases differ (pattern numbers of 10 instances).
+- the same, stopped after the repair, with one thread from ``repair_design`` on, twice: the two databases differ (6 instances).
+- the same, stopped after the repair, with a second ``pin_access`` after it, twice: every instance's pattern number equal between the two (2,617 instances numbered otherwise than without it), and 2,577 bytes still differing in the same kind of record lists, from byte 541,244 on.
+
+Every instance whose number differed in these runs is an SLVT cell that the repair had taken from its LVT twin, and the databases differ already after the repair, so the order points to the router's pin-access update as the repair swaps masters. It follows the run, not the scripts, and neither one thread for the repair nor a fixed address layout pinned it; builds A and B had agreed there. Which field of the update takes the run's order was not found, and the layout does not depend on it.
+
 DRC windows
 -----------
 
@@ -571,7 +795,8 @@ Not run
 -------
 
 - DRC on the 22 windows that no clean run drew.
-- A third run of the route, finishing or views stages on one input; their repeatability rests on builds A and B.
+- A whole second run of the route, finishing or views stages on one input; the route stage's first steps were run twice more (section Pin-access records), and the rest rests on builds A, B and C.
+- A route stage with the pin-access records' order pinned, and two builds of it.
 - A walk of the scan chains on the global route's clock arrivals, which the hold cell count points to.
 - The routing ECO (``make eco``) on the 1.1 layout, a metal-only fix with the spare cells, and any sign-off run of such a layout.
 - A shift-mode Liberty model, and the flat shift comparison at FF.

@@ -408,3 +408,47 @@ Place 1 and place 2 ran on the RTL of a7ae685. Synthesis of that RTL gives their
      - clean (deck)
      - 
      - :doc:`release_1_1`
+   * - build A with the dates pinned
+     - 664681c
+     - c7b07dc, build A's folder
+     - ``make views``: the route stage's SPEF date step, finishing stage and views redone; outputs equal to those before but for the dates, views equal to the released ones
+     - +42.3
+     - 0
+     - +3.9
+     - 0
+     - 0 (router)
+     - 11,348
+     - :doc:`release_1_1`
+   * - build C of release 1.1 (sign-off 19)
+     - 664681c
+     - c7b07dc, clean clone, empty build folder
+     - ``make signoff``: every stage equal to build A's but three databases (pin-access record order); recorded run SIGNOFF PASS, 29 checks, record equal to run 17's
+     - +42.3
+     - 0
+     - +3.9
+     - 0
+     - 0 (router), clean (deck, the 51 windows of run 17)
+     - 11,348
+     - :doc:`release_1_1`
+   * - sign-off 20
+     - 664681c
+     - c7b07dc, same build
+     - whole sign-off run with the release bars: SIGNOFF PASS, 30 checks, record 19 of 19 equal
+     - +42.3
+     - 0
+     - +3.9
+     - 0
+     - 0 (router), clean (deck, the same 51 windows)
+     - 11,348
+     - :doc:`release_1_1`
+   * - route stage's first steps, four pairs of runs
+     - 664681c
+     - c7b07dc, build A's tree-stage database
+     - ``pin_access`` alone twice: equal; lines 1 to 54 of ``flow/route.tcl`` twice: ``grt.odb`` differs (pin-access records), guides equal; twice more with address randomization off, and twice with one thread for the repair: those differ too; twice with a second ``pin_access`` after the repair: pattern numbers equal, 2,577 bytes still differ
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - :doc:`release_1_1`
