@@ -7,9 +7,10 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 150 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
-# scan shift on
-# Every scan flip-flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan shift
+# scan_en is left free, so that every clock gate passes its clock and every scan flip-flop is timed, on
+# its scan input and on its data input, and the scan enable itself is timed into every SE pin against
+# the 10 ns clocks. A case value of 1 would disable the gates' clock arcs and every SE check.
 
 source constraints/murex_dma.environment.sdc
 

@@ -16,12 +16,6 @@ foreach line [split $sdc_log "\n"] {
 }
 
 # unconstrained endpoints and the rest of check_setup
-# OpenSTA passes no clock edge through a clock gate whose SE is held at 1, which would leave every gated
-# register of the shift mode unclocked here. The check session alone lets scan_en go free; sign-off times
-# the gates.
-if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-}
 utl::teeStringBegin
 check_setup -verbose
 set setup_log [string trim [utl::teeStringEnd]]

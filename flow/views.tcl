@@ -92,9 +92,8 @@ exec sh flow/spef_date.sh $views/murex_dma_$corner.spef >@ stdout
 read_spef $views/murex_dma_$corner.spef
 
 # Liberty
-# The functional model serves the shift mode too. scan_en is held in both modes and each port path
-# runs through the same registers, so a model from the shift constraints had the same arcs within
-# 0.001 ps.
+# The model is written from the functional constraints, which hold scan_en at 0, so it has no scan_en
+# arcs. The shift mode, which leaves scan_en free, is timed in the sign-off runs only.
 set ::clock_tree_built 1
 read_sdc $work/murex_dma.func.sdc
 set liberty $views/murex_dma_$corner.lib

@@ -46,6 +46,9 @@ module ring_bridge (
   logic        held_write;
   logic        held_tag;
 
+  // ring side tag of the next access, not read by the core side
+  logic        next_tag;
+
   // core side crossing registers
   logic        acknowledge_level;
   logic        ack_tag;
@@ -163,15 +166,22 @@ module ring_bridge (
     end
   end
 
+  // Each access takes the other tag than the one before it. The toggle is reset with the ring side, so
+  // the tag is known from the first access on, and the held tag itself has no reset: a ring reset
+  // changes nothing that the core side may still be copying.
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n_sync) begin
+      next_tag <= 1'b0;
+    end else if ((ring_state == RING_IDLE) && access_start) begin
+      next_tag <= ~next_tag;
+    end
+  end
+
   // held access, loaded only while the handshake is idle
   always_ff @(posedge ring_clk) begin
     if ((ring_state == RING_IDLE) && access_start) begin
       held_write <= access_write;
-      if (held_tag) begin
-        held_tag <= 1'b0;
-      end else begin
-        held_tag <= 1'b1;
-      end
+      held_tag <= next_tag;
     end
     if (ring_state == RING_LOAD) begin
       if (access_load[0]) begin

@@ -25,8 +25,8 @@ foreach vt {LVT SLVT} {
     read_liberty $kit/lib/asap7sc7p5t_INVBUF_${vt}_${tag}.lib
 }
 if {$side eq "flat"} {
-    # OpenSTA drops the clock gates' falling clock arc under its condition (ENA) + (!ENA * SE) once
-    # scan_en is held high, which leaves every gated register untimed in shift. The flat side reads a
+    # OpenSTA drops the clock gates' falling clock arc under its condition (ENA) + (!ENA * SE) where
+    # scan_en is held high, which would leave every gated register untimed. The flat side reads a
     # run-time copy of the sequential views without that condition.
     foreach vt {LVT SLVT} {
         foreach group {AO OA SIMPLE} {
