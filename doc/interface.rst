@@ -230,7 +230,7 @@ Every event that reaches the parameter processor reads the channel's set once. A
      - as above, and the request exhausts the set
      - the linked set if ``link`` is not 0xFFFF, else the null set
    * - ``static`` set
-     - as above
+     - as above, final at b = 1 and c = 1 (A) or c = 1 (AB), as for any other set
      - the set as read
 
 A request that exhausts its set is final, every other request is intermediate. In A synchronization the C index is added to the address of the last array of the frame, in AB synchronization to the address of the first array of the frame.
@@ -254,12 +254,12 @@ Each controller issues read bursts with IDs 0, 1, 2 and so on to 15, then 0 agai
 Writes
 ~~~~~~
 
-Every write burst has ID 0. A W beat may be issued before its burst's AW address, as AXI4 allows, and up to 16 write bursts are outstanding. Write bursts are issued in address order within an array, arrays in order, and requests in order.
+Every write burst has ID 0. Up to 16 write bursts are outstanding from AW to B. W beats of later bursts may be issued ahead of their AW, as AXI4 allows, and a slave that needs the address first holds ``wready`` low. Write bursts are issued in address order within an array, arrays in order, and requests in order.
 
 Ordering
 ~~~~~~~~
 
-Within one controller, requests are executed in the order in which they were submitted, and completions are signalled in that order. The reads of a request may overlap the writes of the one before it, so the result of a request whose source overlaps the destination of an earlier request on the same controller is undefined. Requests on different controllers are not ordered at all.
+Within one controller, requests are executed in the order in which they were submitted, and completions are signalled in that order. The reads of a request may overlap the writes of the one before it, so the result of a request whose source overlaps the destination of an earlier request on the same controller is undefined, and so is the result of a request whose source overlaps its own destination. Requests on different controllers are not ordered at all.
 
 Errors
 ~~~~~~
@@ -281,12 +281,12 @@ The prioritizer takes, each cycle, the lowest-numbered channel with ``EVT`` set 
 Queues
 ~~~~~~
 
-Each queue q holds up to 16 channel numbers in order, with a priority ``QPRI[q]`` (0 is the highest) and a controller mask ``QMASK[q]``. The channel taken by the prioritizer goes to queue ``CHMAP[n].queue``. If that queue is empty and the channel can be submitted at once, it passes straight to the processor, else it is written at the tail.
+Each queue q holds up to 16 channel numbers in order, with a priority ``QPRI[q]`` (0 is the highest) and a controller mask ``QMASK[q]``. The channel taken by the prioritizer goes to queue ``CHMAP[n].queue``. If that queue is empty and the channel can be submitted at once, it passes straight to the processor, else it is written at the tail. The channel keeps the set number that ``CHMAP[n]`` names in the cycle in which the prioritizer takes it, so a later ``CHMAP`` write does not change the set of a queued or passing channel.
 
 Submission
 ~~~~~~~~~~
 
-A request can be submitted at a read edge (see Pipeline). Among the queues with a channel at the head (or a passing channel), the submission arbiter takes the one with the highest priority, ties to the lower queue number, that has a controller in its mask with a free read entry and a free write entry. The request goes to the lowest-numbered such controller of the mask. A controller has four read entries, each freed when the last read address of its request is issued, and eight write entries, each freed when the last write response of its request arrives. The arbiter takes both at the pick, so a request never reaches a full controller. If the set turns out to be null, both entries are returned two cycles later.
+A request can be submitted at a read edge (see Pipeline). Among the queues with a channel at the head (or a passing channel), the submission arbiter takes the one with the highest priority, ties to the lower queue number, that has a controller in its mask with a free read entry and a free write entry. The request goes to the lowest-numbered such controller of the mask. A controller has four read entries, each freed when the last read address of its request is issued, and eight write entries, each freed when the last write response of its request arrives. The arbiter takes both at the pick, so a request never reaches a full controller. If the set turns out to be null, both entries are returned two cycles after the pick and serve picks from the cycle after that.
 
 A queue whose mask names no existing controller, or only full ones, waits. Requests of one queue that go to different controllers may complete in either order.
 
@@ -309,12 +309,12 @@ Completion
 
 A request completes when the write response of its last burst arrives, or, with ``early`` set, when it is submitted. On completion the processor or controller applies the request's ``*_irq`` and ``*_chain`` bits (final or intermediate): ``IPR[code]`` is set, and channel ``code`` is triggered. Several completions in one cycle are all applied.
 
-``irq_done[k]`` is 1 while ``IPR & IER[k]`` is not zero. ``irq_error`` is 1 while any bit of ``ERR``, ``MISS`` or ``NULL`` is 1. Both follow the registers one cycle later.
+``irq_done[k]`` is 1 while ``IPR & IER[k]`` is not zero. ``irq_error`` is 1 while any bit of ``ERR``, ``MISS`` or ``NULL`` is 1. Both follow the registers one cycle later. When the last write response of a request is sampled at edge k (``bvalid`` high), ``IPR[code]`` is set at edge k+3 and ``irq_done`` follows after edge k+4, so an interrupt controller samples it at edge k+5. The chained channel is triggered at edge k+4, as by an event sampled at that edge. A write response with an error sampled at edge k sets ``ERR`` at edge k+3, and ``irq_error`` follows after edge k+4. For an early request whose event is sampled at edge 0 (see Pipeline), ``IPR[code]`` is set at edge 5, ``irq_done`` follows after edge 6 and the chained channel is triggered at edge 6.
 
 Register map
 ------------
 
-Registers are 32 bits wide at byte addresses. A read of an address that is not listed returns 0, and a write to it has no effect. Both get status done.
+Registers are 32 bits wide at byte addresses. A read of an address that is not listed returns 0, and a write to it has no effect. Both get status done. Bits that the table does not name read 0, and writes to them have no effect. ``EVT_SET`` and ``EVT_CLR`` read 0.
 
 .. list-table::
    :header-rows: 1
@@ -412,7 +412,7 @@ Registers are 32 bits wide at byte addresses. A read of an address that is not l
 
 A write of ``PSET`` changes 32 bits of the set and a read returns them. The RAM is not cleared by reset.
 
-A write to ``EN``, ``QPRI``, ``QMASK``, ``IER`` or ``CHMAP`` takes effect for events and picks from the next cycle. A write of ``EVT_SET`` to a channel acts like any other trigger. A W1C write and a set of the same bit in one cycle leave the bit set. A ring write of a set while a request for the same set is in the processor is ordered with it at the read edges, and the outcome is as if the two had happened one after the other in that order.
+A write to ``EN``, ``QPRI``, ``QMASK`` or ``IER`` takes effect for events and picks from the next cycle, and a write to ``CHMAP`` for channels that the prioritizer takes from the next cycle. A write of ``EVT_SET`` to a channel acts like any other trigger. A W1C write and a set of the same bit in one cycle leave the bit set. A ring write of a set while a request for the same set is in the processor is ordered with it at the read edges, and the outcome is as if the two had happened one after the other in that order.
 
 Register ring
 -------------
@@ -456,7 +456,7 @@ A node that receives a header with the taken bit clear and a hop count above 0 p
    * - 0x03
      - the core is in reset, the access was not started
 
-A command of 2 or 3 gets status done and does nothing. The core answers every access before byte 15 arrives, so busy is only seen after a ring reset (below) or while an access abandoned by a reset is still outstanding.
+A command of 2 or 3 gets status done and does nothing, also while the core is in reset or the node waits for the core after a ring reset. The core answers every access before byte 15 arrives, so busy is only seen after a ring reset (below) or while an access abandoned by a reset is still outstanding.
 
 Resets
 ------
@@ -478,7 +478,7 @@ Both resets are synchronized inside the block, each to its own clock, and must s
 
 The AXI fabric is reset together with ``rst_n``. From the edge at which the core reset ends, events are accepted and AXI handshakes start normally. From the edge at which the ring reset ends, a frame is accepted, and its access is answered busy until the node has seen the core ready for two cycles.
 
-A core reset alone does not disturb the ring. A frame that targets the block while the core is in reset, or whose access is under way when the core reset is asserted, gets status 0x03, and the access may or may not have taken place in the core. A write that was accepted before the reset either takes place whole or not at all. Read data is returned with status done only if the core was ready from the request to the answer.
+A core reset alone does not disturb the ring. A read or write that targets the block while the core is in reset, or whose access is under way when the core reset is asserted, gets status 0x03, and the access may or may not have taken place in the core. An access whose header reaches the node at one of the first three ``ring_clk`` edges after the core reset ends may still get status 0x03. A write that was accepted before the reset either takes place whole or not at all. Read data is returned with status done only if the core was ready from the request to the answer.
 
 A ring reset alone does not disturb the core. An access that the core had already taken completes in the core, and its answer is discarded. If ``ring_in_frame`` is high in the last cycle of a ring reset, the rest of that frame is dropped: ``ring_out_frame`` stays low until ``ring_in_frame`` has been seen low. A frame that starts in the first cycle after a ring reset is taken normally.
 

@@ -253,7 +253,7 @@ The modes are ``func`` and ``shift``, each with its own constraints. The two clo
 Resets
 ~~~~~~
 
-Each reset port enters a two-flop ``reset_synchronizer`` in its own domain, and the synchronized reset is spread to the units through one register stage. Every flip-flop has a synchronous reset. A reset port sampled low at edge k therefore holds the logic in reset from edge k+3, and a port sampled high at edge k releases it so that edge k+3 is the first edge at which the logic acts. Every clock gate enable includes its domain's reset, so gated groups see those edges.
+Each reset port enters a two-flop ``reset_synchronizer`` in its own domain. The synchronized core reset then passes two register stages (``core_rst_stage`` and one register a unit, such as ``rst_processor``), and the ring reset one (``ring_rst_stage``). Every flip-flop has a synchronous reset. A reset port sampled low at edge k therefore holds the logic in reset from edge k+4 for ``rst_n`` and from edge k+3 for ``ring_rst_n``, and a port sampled high at edge k releases it so that edge k+4 or k+3 is the first edge at which the logic acts. Every clock gate enable includes its domain's reset, so gated groups see those edges.
 
 .. list-table::
    :header-rows: 1
@@ -263,7 +263,7 @@ Each reset port enters a two-flop ``reset_synchronizer`` in its own domain, and 
      - Derivation
    * - ``rst_n``
      - 32 ``clk`` cycles
-     - 3 edges to reach the logic and 1 to clear it, then core-ready must stay low for the ring node's synchronizer: 3 ring cycles to cross and 2 to be seen, 20 ``clk`` cycles, so 24, rounded up to 8 ring cycles
+     - 4 edges to reach the logic and 1 to clear it, then core-ready must stay low for the ring node's synchronizer: 3 ring cycles to cross and 2 to be seen, 20 ``clk`` cycles, so 25, rounded up to 8 ring cycles
    * - ``ring_rst_n``
      - 8 ``ring_clk`` cycles
      - 3 edges to reach the ring logic and 1 to clear it, then the bridge request must stay low long enough for the core's synchronizer, 3 ``clk`` cycles, which is less than 1 ring cycle, so 5, rounded up to 8
