@@ -63,6 +63,9 @@ checks-tests: $(FLOW_DIR)/synth.v $(CHECK_NETLIST) $(CHECK_MODELS)
 	sh tests/cases/checks_reset_cut.sh $(FLOW_DIR)/synth.v $(CHECKS_DIR)/reset_cut.v
 	! python3 scripts/reset_xsim.py $(CHECKS_DIR)/reset_xsim_bad $(CHECKS_DIR)/reset_cut.v $(CHECK_MODELS) >$(CHECKS_DIR)/reset_xsim_bad.txt
 	grep "^reset_xsim: FAIL .* outputs unknown after reset" $(CHECKS_DIR)/reset_xsim_bad.txt
+	! python3 scripts/reset_xsim.py --orders=core_then_ring $(CHECKS_DIR)/reset_xsim_order $(FLOW_DIR)/synth.v $(CHECK_MODELS) \
+		>$(CHECKS_DIR)/reset_xsim_order.txt
+	grep "^reset_xsim: FAIL .* outputs unknown after reset.* in orders core_then_ring " $(CHECKS_DIR)/reset_xsim_order.txt
 	! python3 scripts/vt_mix.py tests/cases/checks_vt_heavy.v >$(CHECKS_DIR)/vt_mix_bad.txt
 	grep "^vt_mix: FAIL SLVT" $(CHECKS_DIR)/vt_mix_bad.txt
 	python3 scripts/hold_missed.py tests/cases/hold_missed_report.json

@@ -73,7 +73,7 @@ Resets
      - ``clk`` and ``ring_clk`` running
      - the reset of the ring, or alone
 
-Both resets may be asserted asynchronously. Each enters a two-flop synchronizer of its own domain and then registered distribution stages. A change of ``rst_n`` first sampled at ``clk`` edge k reaches the logic at edge k+4, and a change of ``ring_rst_n`` first sampled at ``ring_clk`` edge k at edge k+3 (Murex-DMA interface specification, section Resets). At power-up both resets are held low for their minimum lengths after both clocks are stable, in either order.
+Both resets may be asserted asynchronously. Each enters a two-flop synchronizer of its own domain and then registered distribution stages. A change of ``rst_n`` first sampled at ``clk`` edge k reaches the logic at edge k+4, and a change of ``ring_rst_n`` first sampled at ``ring_clk`` edge k at edge k+3 (Murex-DMA interface specification, section Resets). At power-up both resets are held low for their minimum lengths after both clocks are stable, and ``ring_rst_n`` must be low for at least four ``ring_clk`` cycles before ``rst_n`` is released, so the two resets overlap by that much or the ring reset comes first. The core side of the ring bridge reads the ring side's request from the end of the core reset on, and that request is undefined until the ring reset has reached the ring logic. Likewise no frame may target the block at power-up before ``rst_n`` has been asserted, since until then the ring side reads an undefined core-ready flag.
 
 ``rst_n`` must be asserted in the same cycle as the fabric's reset of the block's slave ports or earlier, the fabric must hold its reset for at least as long as ``rst_n``, and the fabric's reset must end no later than ``rst_n``. The fabric samples nothing during its reset, so the block's valid outputs, which fall when the reset reaches the logic, are never taken.
 

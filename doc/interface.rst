@@ -463,6 +463,8 @@ Resets
 
 Both resets are synchronized inside the block, each to its own clock, and must stay low for their minimum length with both clocks running. The port is sampled by a two-flop synchronizer and then passes registered distribution stages, so a change of ``rst_n`` first sampled at ``clk`` edge k reaches the logic at edge k+4, and a change of ``ring_rst_n`` first sampled at ``ring_clk`` edge k reaches it at edge k+3. Outputs take their reset values at that edge after the port falls, and after the port rises the reset ends at that edge, which is the first edge at which the logic acts. Below, the first cycle after a reset is the cycle that ends at that edge.
 
+At power-up ``ring_rst_n`` must be low for at least four ``ring_clk`` cycles before ``rst_n`` is released, so the two resets overlap by that much or the ring reset comes first. The core side of the bridge reads the ring side's request from the end of the core reset on, and that request is undefined until the ring reset has reached the ring logic. Likewise no frame may target the block at power-up before ``rst_n`` has been asserted, since until then the ring side reads an undefined core-ready flag.
+
 .. list-table::
    :header-rows: 1
 
