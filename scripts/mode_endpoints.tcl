@@ -17,6 +17,10 @@ foreach vt {LVT SLVT} {
         read_liberty $kit/lib/asap7sc7p5t_${group}_${vt}_SS.lib
     }
 }
+foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_RVT_SS_nldm_2*.lib.gz]] 0]
+}
+read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 foreach view $macro_views { read_liberty $kit/[lindex $view 2] }
 read_db $layout
 if {[info exists ::env(LAYOUT_SPEF)]} { read_spef $::env(LAYOUT_SPEF) }

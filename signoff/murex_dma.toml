@@ -56,6 +56,12 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each reset port enters a two-flop synchronizer of its own domain"
 
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "scan_en is free in the shift mode, so the reset ports reach their synchronizers' first stages there too, each a two-flop synchronizer of its own domain"
+
 # ports that the burst rule and the single write ID hold constant, or leave unread
 [[allow]]
 what = "constant_output"
