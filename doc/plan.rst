@@ -511,7 +511,7 @@ Any clean build of a release commit must give the released layout and views byte
 - Detailed routing repeats only at a fixed thread count, so the back end pins its own (``BACKEND_THREADS``).
 - The writers stamp the time of writing into three kinds of file: the dates of the GDS's library and structure records, the ``*DATE`` line of each SPEF, and the ``tIME`` chunk and date texts of a picture drawn by ImageMagick. ``flow/stream.py`` writes the GDS with those dates zero, ``flow/spef_date.sh`` replaces each SPEF's date line by ``*DATE "not recorded"`` as the route stage (in a make step of its own), the finishing stage and the views write them, and the pictures are written without the time chunks.
 
-The placement and tree stages were each run a second time on the same input database at their pinned thread counts, and gave the same output byte for byte. Two builds of the release commit gave equal outputs at every stage, the GDS and SPEF files included, but the route and finishing stages' databases (``grt.odb``, ``route.odb``, ``final.odb``): these hold the same layout (their DEF, guides, parasitics and netlists are equal) and differ in the order of their pin-access records, which the route stage's setup repair adds for the cells it takes to SLVT. Two runs of the route stage's first steps on one tree-stage database also differed there, so that order follows the run and not the scripts; it is not yet pinned (``runs/release_1_1.rst``, section Pin-access records).
+The placement and tree stages were each run a second time on the same input database at their pinned thread counts, and gave the same output byte for byte. Two builds of the release commit gave equal outputs at every stage, the GDS and SPEF files included, but the route and finishing stages' databases (``grt.odb``, ``route.odb``, ``final.odb``): these hold the same layout (their DEF, guides, parasitics and netlists are equal) and differ in the order of their pin-access records, which the route stage's setup repair adds for the cells it takes to SLVT. Two runs of the route stage's first steps on one tree-stage database also differed there, so that order follows the run and not the scripts; it is not yet pinned (``runs/release_1_1.rst``, section Pin-access records). The three builds of release 1.2 were equal at every stage, the route and finishing databases included, but ``grt.odb`` (``runs/release_1_2.rst``).
 
 Budgets
 -------
@@ -639,7 +639,7 @@ Taken in these shares, each controller holds about 11,400 cells of the netlist a
 
 ``NUM_TC`` stays at 4, the planned value of the accepted range of 3 to 5. The requirements put masters 0 and 1 on the north edge and 2 and 3 on the east edge and count 12 macros, two FIFO macros for each of four controllers, and the block's bandwidth is four beats a cycle each way. Three controllers would come to about 48,600 cells at synthesis, nearer the requirements' estimate of about 50,000 placed cells, but they would drop a master, two macros and a quarter of the bandwidth. The estimate is therefore exceeded, and the count above is the planned size.
 
-The layout of release 1.1 (``runs/release_1_1.rst``) has 69,028 placed cells without taps, fill, macros and spare cells, and 742 spare cells: 59,438 of the netlist and its resizing, 3,812 hold cells, 1,692 copies of clock gates and 1,201 clock buffers, 2,213 repair buffers, 656 input port buffers and 16 scan output buffers (``scripts/cell_census.tcl``); the smaller clock leaves of release 1.1 took about 1,400 cells more than release 1.0. The closing layout of release 1.0 (the routed layout of the clean ``make signoff`` of commit 0266d9f, ``runs/signoff_run13.rst``) had 67,638 placed cells, without taps, fill and macros: 59,356 of the netlist and its resizing, 3,765 hold cells, 972 copies of clock gates and 731 clock buffers, 2,142 repair buffers, 656 input port buffers and 16 scan output buffers (``scripts/cell_census.tcl``). The layout of commit 61e617e had 67,950 with 3,632 hold cells, and the second layout 79,103 with 9,925.
+The layout of release 1.2 (``runs/release_1_2.rst``) has 69,317 placed cells without taps, fill, macros and spare cells, and 742 spare cells: 59,721 of the netlist and its resizing, 3,797 hold cells, 1,675 copies of clock gates and 1,221 clock buffers, 2,231 repair buffers, 656 input port buffers and 16 scan output buffers (``scripts/cell_census.tcl``). The layout of release 1.1 (``runs/release_1_1.rst``) had 69,028 placed cells without taps, fill, macros and spare cells, and 742 spare cells: 59,438 of the netlist and its resizing, 3,812 hold cells, 1,692 copies of clock gates and 1,201 clock buffers, 2,213 repair buffers, 656 input port buffers and 16 scan output buffers (``scripts/cell_census.tcl``); the smaller clock leaves of release 1.1 took about 1,400 cells more than release 1.0. The closing layout of release 1.0 (the routed layout of the clean ``make signoff`` of commit 0266d9f, ``runs/signoff_run13.rst``) had 67,638 placed cells, without taps, fill and macros: 59,356 of the netlist and its resizing, 3,765 hold cells, 972 copies of clock gates and 731 clock buffers, 2,142 repair buffers, 656 input port buffers and 16 scan output buffers (``scripts/cell_census.tcl``). The layout of commit 61e617e had 67,950 with 3,632 hold cells, and the second layout 79,103 with 9,925.
 
 Models
 ------

@@ -3,6 +3,137 @@ Murex-DMA releases
 
 Each release hands ``murex_dma``, the event-triggered parameter-set DMA controller with four AXI4 masters, to chip integration as one hard block on ASAP7 at 1.25 ns at the slow corner: the frozen RTL, a layout and the views built from it. How the block is connected, clocked, reset, powered and timed at the SoC is given in the Murex-DMA integration notes, and its ports and registers in the Murex-DMA interface specification.
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 3c006d8. It changes the RTL in one place, the ring bridge's held tag, and the shift-mode constraints, and states the power-up order of the two resets; the flow, the outline and the locked limits are those of release 1.1. Its views (``views/``) were released with commit cc5675e from the layout of build D, the first build of its RTL and constraints (commit 7803d4e), and ``make signoff`` of cc5675e in a clean clone (build E) built the same layout and views again. Its recorded run, sign-off run 21, failed one check, ``crossings``, in the shift mode alone: with ``scan_en`` free there, the reset ports reach their synchronizers in that mode too, and the configuration listed the reset crossings for the functional mode only. Commit 3c006d8 lists them for the shift mode as well; the flow's inputs are those of cc5675e. ``make signoff`` of 3c006d8 in a clean clone with an empty build folder (build F) built the same layout and views again, byte for byte at every stage but the global-route database. Its figures are those of build F's recorded sign-off run (sign-off run 23, ``runs/signoff.csv``), of its release run (sign-off run 24) and of the own checks on its layout, recorded in ``runs/release_1_2.rst``. Both runs gave SIGNOFF PASS, ``rebuilt`` found the released views equal to build F's, and every own check passed, so release 1.2 is signed off. It replaces release 1.1, whose four-state reset simulation with ring traffic fails and whose shift mode timed only the ports and the free-clock registers.
+
+What changed since 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Why
+     - Effect
+   * - the bridge's held tag is loaded at each access from a ring-side toggle that the ring reset clears (``rtl/ring_bridge.sv``)
+     - the held tag had no reset and was only toggled, so in a four-state simulation it stayed unknown and, at the first acknowledge, made the answer status, the ring handshake and the core side of the bridge unknown
+     - the four-state reset simulation with ring accesses passes in every allowed power-up order; bench, coverage and mutants as before
+   * - at power-up ``ring_rst_n`` must be low for four ``ring_clk`` cycles before ``rst_n`` is released, and no frame may target the block before ``rst_n`` is asserted (interface specification and integration notes, section Resets)
+     - the core side of the bridge reads the ring side's request from the end of the core reset on, and no change of the bridge makes that request known before the ring reset has reached it without resetting registers that the other side is reading
+     - the order in which the core reset ends first is outside the documents, and the own checks' test of the four-state check sees it fail
+   * - the shift constraints leave ``scan_en`` free (``constraints/murex_dma.shift.sdc``)
+     - held at 1, it disabled every clock gate's clock arc and every SE check, so the shift mode timed 785 of the 14,538 flip-flops' D pins and 22 of the 950 outputs, and the scan enable was timed in no mode
+     - every scan flip-flop's D, SI and SE pin and every clock gate are timed in the shift mode, against the 10 ns clocks
+   * - the reset crossings listed for the shift mode (``signoff/murex_dma.toml``)
+     - with ``scan_en`` free in the shift mode, ``rst_n`` and ``ring_rst_n`` reach their synchronizers' first stages there too, and sign-off run 21 failed ``crossings`` on them
+     - ``crossings`` passes in both modes
+   * - the four-state reset simulation runs six power-up orders with ring writes and reads after them (``scripts/reset_xsim.py``)
+     - the check released both resets together and sent no frame, so it could not show the fault above
+     - fails on release 1.1's synthesized netlist, passes on 1.2's
+
+Sign-off of 1.2
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+     - Run
+   * - Verdict, recorded run on the flow's layout
+     - SIGNOFF PASS, 29 checks passed, figures written to ``runs/signoff.csv``
+     - sign-off run 23
+   * - Verdict with the release bars, same layout
+     - SIGNOFF PASS, 30 checks passed, record 19 of 19 equal
+     - sign-off run 24
+   * - Released views against the clean build
+     - ``rebuilt`` 4 of 4: the LEF and the SS, TT and FF models equal
+     - sign-off runs 23 and 24
+   * - Stage outputs of builds D, E and F
+     - equal byte for byte at every stage, the GDS, SPEF, DEF, netlists, views and the route and finishing databases included, but ``grt.odb``, which holds the same layout with its pin-access records in another order
+     - ``runs/release_1_2.rst``
+   * - Hold ECO
+     - not run: run 23 met hold at every corner
+     - ``make signoff`` of build F
+   * - Own checks
+     - all pass: scan flush, four-state reset in six power-up orders with ring accesses, Vt mix, withdrawn shapes, floorplan and scan targets, spare cells
+     - ``make own-checks`` in build F
+   * - Checks not applicable
+     - frozen, antenna, levels, faults
+     - sign-off runs 23 and 24
+
+Figures of 1.2
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (run 23)
+     - Release 1.1 (run 19)
+   * - setup, functional at SS; shift at SS
+     - +13.4 ps; +1,055.4 ps
+     - +42.3 ps; +1,090.4 ps (gated registers untimed)
+   * - ``scan_en`` into the SE pins, shift, setup at SS and hold at FF
+     - +5,060.3 ps and +22.4 ps
+     - not timed
+   * - timed endpoints (sign-off's count)
+     - 82,416
+     - 65,910
+   * - hold, both modes, SS, TT, FF
+     - +17.1, +8.7, +4.0 ps
+     - +15.6, +8.7, +3.9 ps
+   * - clock-pin slew at TT (limit 60 ps, target 54 ps)
+     - 43.7 ps
+     - 35.6 ps
+   * - mean ``clk`` arrival at SS, register skew, port register skew
+     - 282.7, 77.4 and 32.7 ps
+     - 283.6, 63.7 and 26.0 ps
+   * - static IR drop, VSS and VDD
+     - 1.66% (11.6 mV) and 1.53% (10.7 mV)
+     - 1.66% (11.6 mV) and 1.53% (10.7 mV)
+   * - power at TT on the workload run (estimate)
+     - 59.6 mW, 48.3 mW of it in the macros
+     - 59.5 mW, 48.3 mW
+   * - placed cells with the spares, cell area, utilization
+     - 70,059, 11,373 um2, 67.2%
+     - 69,770, 11,348 um2, 67.0%
+   * - hold cells
+     - 3,797
+     - 3,812
+   * - wire, vias, router markers
+     - 469,398 um, 838,008, 0
+     - 464,193 um, 832,928, 0
+   * - coverage, mutants
+     - 98.95% and 98.80%, 29 of 30 and 19 of 20
+     - the same
+   * - SLVT and RVT cells
+     - 164 (0.24%) and 73
+     - 171 (0.25%) and 110
+
+The worst paths of run 23, each at its corner: setup at SS +13.4 ps, from ``g_queue[3].queue.fill[4]_reg`` to ``arbiter.write_credits[13]_reg``; setup at FF +273.3 ps; hold at SS +17.1 ps, from ``g_tc[2].controller.queue.dst_addr[0][34]_reg`` to the scan input of ``g_tc[2].controller.queue.dst_addr[2][34]_reg``; hold at FF +4.0 ps, from ``g_tc[3].controller.writer.realigner.first_out_reg`` to the scan input of ``g_tc[3].controller.writer.data_buffer.entry[0][0]_reg``.
+
+DRC windows
+~~~~~~~~~~~
+
+Each sign-off run checks 51 of the die's 252 windows. Drc runs with seeds 1 to 9 on build D's layout, whose GDS equals build F's, each with an output folder of its own, covered 211 of the 252 windows with the draw of sign-off run 23 (which run 21 drew too), 83.7% of the die, all clean (``runs/release_1_2.rst``, section DRC windows). 28 of the 41 windows that no run drew lie over or between the SRAM macros.
+
+Open items of 1.2
+~~~~~~~~~~~~~~~~~
+
+- Setup at SS is +13.4 ps, against +42.3 ps on release 1.1's layout, and hold at FF +4.0 ps, closed in the finishing stage by Vt twins.
+- The clock arrivals of the registers spread over 77.4 ps at SS and 46.0 ps at FF, over the plan's budgets of 70 and 40 ps (63.7 ps at SS on release 1.1).
+- Hold cells number 3,797, above the plan's 3,500; 2,084 stand on scan steps, 515 of them added at the global route stage.
+- 41 of the 252 windows, 28 of them over or between the macros, have not been checked by sign-off's DRC deck.
+- The global-route database ``grt.odb`` differs between builds in the order of the pin-access records that the setup repair adds; the layout, the route and finishing databases, DEF, GDS, SPEF, netlists and views are equal.
+- ``scan_en`` reaches its SE pins through a hold cell, a ``BUFx8`` and 24 ``BUFx24`` in series, 2.2 ns from the port to the last pin at SS, with five unloaded buffers left on it.
+- No metal-only fix has yet been made with the spare cells; the routing ECO was not run on the 1.2 layout, and no ECO layout has been signed off. The spare gates and ties have their supply pins tied only from the finishing stage on.
+- A development run on a layout of release 1.0's development (commit d03527b) failed ``rtl`` with 362 RTL registers without a partner; it has not been seen since, and its cause is not found.
+- Mutants 12 and 94 survive, as in release 1.1.
+- The SRAM macros have typical-only timing views with a 10% derate, so power, IR drop and every timing figure of a macro path are estimates.
+
 Release 1.1
 -----------
 

@@ -452,3 +452,69 @@ Place 1 and place 2 ran on the RTL of a7ae685. Synthesis of that RTL gives their
      - 
      - 
      - :doc:`release_1_1`
+   * - build D, the layout of the views
+     - 7803d4e
+     - 7803d4e
+     - the views; its recorded sign-off run stopped at ``rebuilt`` against release 1.1's views
+     - +13.4
+     - 0
+     - +4.0
+     - 0
+     - 0 (router)
+     - 11,373
+     - :doc:`release_1_2`
+   * - sign-off 21
+     - 7803d4e
+     - cc5675e, build E (equal to build D)
+     - whole sign-off run: SIGNOFF FAIL, 28 checks passed, ``crossings`` failed on the reset ports in the shift mode
+     - +13.4
+     - 0
+     - +4.0
+     - 0
+     - 0 (router), clean (deck, 51 windows)
+     - 11,373
+     - :doc:`release_1_2`
+   * - sign-off 22
+     - 7803d4e
+     - cc5675e, build E
+     - release run, stopped after its first checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release_1_2`
+   * - sign-off 23
+     - 7803d4e
+     - 3c006d8, build F (equal to build D)
+     - whole sign-off run: SIGNOFF PASS, 29 checks, figures recorded
+     - +13.4
+     - 0
+     - +4.0
+     - 0
+     - 0 (router), clean (deck, the same 51 windows)
+     - 11,373
+     - :doc:`release_1_2`
+   * - sign-off 24
+     - 7803d4e
+     - 3c006d8, same build
+     - whole sign-off run with the release bars: SIGNOFF PASS, 30 checks, record 19 of 19 equal
+     - +13.4
+     - 0
+     - +4.0
+     - 0
+     - 0 (router), clean (deck)
+     - 11,373
+     - :doc:`release_1_2`
+   * - drc runs, seeds 1 to 9
+     - 7803d4e
+     - build D's layout
+     - the kit's deck on 51 windows each, 211 of 252 in the union with run 23
+     - 
+     - 
+     - 
+     - 
+     - clean
+     - 
+     - :doc:`release_1_2`
